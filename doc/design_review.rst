@@ -1,0 +1,131 @@
+Kingcup-CLU design review
+=========================
+
+The plan was reviewed before any design work by three independent passes, each
+given only the customer's requirements and the plan: ordinary operation,
+limits and errors, and budgets. Every finding below was worked through a
+concrete case. The plan, and from it the specification, was changed for each
+accepted finding. The last column names the bench run (a ``+test=`` run of the
+top-level testbench) or the flow run that covers it. A run marked *open* has
+not been done yet and is listed in the project's pending items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A full event (126 hits in 126 clusters) ends at cycle 500 and a
+       one-hit event ends at 504. The second bank swap comes while the first
+       bank still streams, its unsent clusters keep their touched flags, and
+       the next event adds onto them.
+     - serious
+     - Events are 504-cycle frames. The bank travels with each hit from the
+       link receiver. An event end that comes during a stream cuts it: only
+       g - 1 clusters are sent, a closing word with empty and last set
+       follows, the flags are cleared at the swap, and the link-error flag is
+       set (Kingcup-CLU interface, "Cut stream").
+     - bench run ``back_to_back``
+   * - 2
+     - An event that is only a type 3 word, or whose hits are all under
+       threshold, touches no cluster, so no cluster word carries last. The
+       sorter then assigns later clusters to the wrong event.
+     - serious
+     - The cluster word carries the low 3 bits of the event number and an
+       empty bit. Every event ends with exactly one word with last set, and
+       an empty event sends one word with empty and last.
+     - bench run ``short_events``
+   * - 3
+     - The type 1 hit of an event arrives 3 cycles after the previous word
+       and is dropped with its meaning. The event never ends, and the event
+       numbers stay off by one. A dropped configuration lane lets lane 7
+       write a stale word.
+     - serious
+     - A dropped word loses only its payload. A type 1 or type 3 word still
+       ends its event. A dropped configuration lane clears the lane masks of
+       both memories, so the word is not written. Every drop sets the sticky
+       link-error flag carried by later assignment words.
+     - bench run ``spacing``
+   * - 4
+     - At two key dimensions per cycle a query read in the score cycle
+       leaves 650 ps after the memory's 240 ps, too little for a
+       multiply-accumulate. At four, each score cycle needs two query words
+       from a single-port memory.
+     - serious
+     - Query words are read one cycle ahead and registered (two dimensions),
+       or read ahead into 512 bits of staging (four dimensions). Every memory
+       output is registered first. Cells are counted at both settings and
+       ``KEY_DIMS`` is set to the one nearer 50,000 cells.
+     - first synthesis at both settings (runs table), placed timing of the
+       query read path
+   * - 5
+     - A run ends at cycle 500, and the next run's configuration rewrites
+       region 15's output shift near cycle 540, while region 15's clusters
+       stream near cycle 620. The old event's clusters leave with the new
+       shift.
+     - serious
+     - The cluster stream keeps its own copy of the 16 output shifts,
+       written by configuration words at the same pipeline offset as the
+       bank swap, and takes a snapshot at each swap.
+     - bench run ``shift_swap``
+   * - 6
+     - The limits allow 100,000 cells, so synthesis could reach 150,000
+       against a planned 50,000.
+     - serious
+     - None. The count is an estimate, and synthesis settings alone move it
+       by half. The project tracks its own count against 50,000 in the runs
+       table and the README.
+     - first synthesis count (runs table)
+   * - 7
+     - The channel between the two accumulator macros (13 um, 9.6 um after
+       halos) cannot hold 512 touched flags, data registers, hold buffers and
+       adders.
+     - serious
+     - Channel widened to about 25 um. Flags and the cluster stream may use
+       the band under the macros.
+     - placement density at the channel (placement run record), floorplan
+       check in CI
+   * - 8
+     - The embedding and key column (x 43 to 70 um) needs 91 to 112% of its
+       area while the band under the weight memory is unused.
+     - serious
+     - Floorplan recomputed with halos. The embedding unit takes the band
+       under the weight memory.
+     - placement density map (placement run record), floorplan check in CI
+   * - 9
+     - The core was sized at 54% before flip-flops became scan flops, so
+       placement starts near 56.5%.
+     - minor
+     - The core is sized from the netlist with every flip-flop counted at
+       scan-flop area.
+     - floorplan check in CI (utilization)
+   * - 10
+     - About 800 memory input pins need about 50 ps of hold each, some 3,000
+       buffers at the pin edges, in no budget.
+     - minor
+     - Hold buffers are budgeted in the channels. The flow may clock the
+       memories slightly early where their setup paths have room.
+     - hold at the fast corner after clock tree synthesis (open)
+   * - 11
+     - Output valids follow the registered reset, so one can be high in the
+       first cycle with ``rst_n`` low.
+     - minor
+     - The port registers at both edges are reset directly by ``rst_n``.
+     - bench runs ``reset_mid`` and ``reset_random`` (every output checked
+       in every cycle)
+   * - 12
+     - A reset clears the region registers but keeps the memories, so hits
+       after a reset combine old weights with zero shifts.
+     - minor
+     - Kept and specified. Reset returns the region registers to zero, the
+       run control reloads them, and the model does the same.
+     - bench run ``reset_mid``
+   * - 13
+     - The accumulator's hit count feeds no output.
+     - minor
+     - Removed.
+     - none needed
