@@ -302,7 +302,8 @@ An event with n touched clusters is streamed as follows:
 * n < g: all n words, the last with the last bit, as above;
 * n >= g: the stream is cut. Clusters 0 to g - 2 are sent in cycles
   t_e + 36 to t_e + 34 + g without the last bit. Cycle t_e + 35 + g, which is
-  t_n + 35, carries the closing word, with empty and last set. The other
+  t_n + 35, carries the closing word, with empty and last set and the cut
+  event's number. The other
   clusters are discarded. The cut sets the link-error flag from the cycle
   after the closing word.
 

@@ -1,0 +1,325 @@
+Kingcup-CLU specification
+=========================
+
+Kingcup-CLU is the hit clusterer of the endcap calorimeter trigger. The chip
+carries 24 copies, one per detector sector. Each copy takes the hits of its
+sector from the aligner, gives every hit a cluster slot by a small attention
+network, and sums the energy of each slot over an event for the sorter. It is
+one flat ASAP7 hard macro, ``kingcup_clu``, clocked at 891 ps (1.122 GHz, 28
+times the 40.08 MHz bunch clock), with about 50,000 standard cells and four
+SRAM macros.
+
+The ports, word formats, arithmetic, ordering rules and reset behaviour are
+given in the companion document *Kingcup-CLU interface*, which is the
+reference for verification. This document explains how the block is built:
+the pipeline, the memories, clocking and reset, the floorplan and the power
+grid, and how it is verified.
+
+Function in brief
+-----------------
+
+A hit carries four signed 8-bit features, a 16-bit energy, a region number
+(0 to 15) and a cell position. For each hit the block computes:
+
+1. an 8-wide embedding from the features with the region's weights, bias,
+   ReLU and shift;
+2. an 8-wide key from the embedding, again with weights, bias and shift;
+3. 16 scores, the dot products of the key with the region's 16 learned query
+   slots, shifted to 8 bits;
+4. the winning slot (the highest score, lowest index on ties) and an 8-bit
+   confidence from an exponent table and a reciprocal table.
+
+The assignment word leaves the east edge exactly 28 cycles after the hit
+entered on the west edge, which is one bunch crossing and fixed by the
+trigger's latency budget. Hits whose confidence is below the region's
+threshold are flagged and not accumulated. The others add their energy and
+energy-weighted x and y to the cluster (region, slot) of their event. When an
+event ends, its touched clusters stream out on the cluster port, one a cycle.
+
+Rates
+~~~~~
+
+The link carries at most one word every 4 cycles, so an event of 504 cycles
+(18 bunch crossings) holds at most 126 hits. Each hit needs four reads of the
+weight memory, one per cycle, which matches the link rate. The score array
+computes ``KEY_DIMS`` key dimensions per cycle for all 16 slots, so the eight
+dimensions take 8 / ``KEY_DIMS`` cycles. At the planned two dimensions per
+cycle that is 4 cycles, again one hit every 4 cycles, so no unit is the
+bottleneck.
+
+Pipeline
+--------
+
+Every accepted word owns a 4-cycle slot. A word that arrives in cycle t is in
+the stage-n register after rising edge t + n, so stage 0 is the port register
+and stage 27 the assignment output register. Each memory is touched at a
+fixed offset inside the slot of the word that uses it, so accesses of
+different words never collide.
+
+.. list-table:: Units, west to east
+   :header-rows: 1
+   :widths: 18 52 14 16
+
+   * - Unit
+     - Work
+     - Counted cycles
+     - Stages
+   * - ``link_rx``
+     - port registers, type decode, 4-cycle spacing check, event number and
+       hit index
+     - 2
+     - 0 to 1
+   * - ``config_unit``
+     - region registers, lane masks, read of the hit's region registers
+     - (within 1)
+     - 1
+   * - ``weight_fetch``
+     - four weight memory reads in the word's slot, memory output
+       registered, weight lane collection
+     - 1
+     - see below
+   * - ``embed_unit``
+     - 32 multiplies, sum of four plus bias, ReLU, rounding shift to 8 bits
+     - 3
+     - see below
+   * - ``key_unit``
+     - 64 multiplies as two passes of 32, sum of eight plus bias, rounding
+       shift
+     - 4
+     - see below
+   * - ``score_array``
+     - 16 slots times ``KEY_DIMS`` multiplies a cycle, accumulation, score
+       shift, query read one cycle ahead
+     - 5
+     - see below
+   * - ``normalizer``
+     - max of 16, clamped differences, exponent table, sum, reciprocal
+       table, threshold
+     - 6
+     - up to 24
+   * - ``hit_meta``
+     - 8-entry buffer of each hit's fields from stage 1 to the assignment
+       stage
+     - none
+     - 1 to 25
+   * - ``asg_out``
+     - assignment word, output register at the east edge
+     - 2
+     - 25 to 27
+   * - ``accumulator``
+     - read-modify-write of the hit's cluster in its event's bank
+     - off the latency path
+     - 25 to 28
+   * - ``cluster_stream``
+     - bank swap, touched-cluster search, rounding shift of the sums, output
+       register
+     - off the latency path
+     - 29 onwards
+
+The counted work takes 23 of the 28 cycles. The other five are transport
+registers that carry data along the 215 um long axis, past the memories.
+Every multiply, reduction and normalization stage is sized to a similar
+amount of logic, so that the slowest and fastest differ by less than 180 ps
+at routed sign-off. Short stages are merged rather than left near empty.
+
+Accumulation and streaming
+--------------------------
+
+The accumulator keeps two banks, one SRAM each, and a touched flag per
+cluster and bank in flip-flops. Each hit carries its bank (bit 0 of its event
+number) from the link receiver. A hit looks up and sets its cluster's flag at
+edge t + 27, reads the cluster at t + 28 and writes it at t + 30, inside its
+own slot, so the next hit to the same cluster always reads the new value. The
+first write of an event to a cluster skips the read and ignores the memory
+data, which is how a cluster is cleared, so memory contents after power-up
+never matter. The write sits at t + 30 rather than t + 28 because an event end
+can be a dropped word followed one cycle later by an accepted hit of the
+event after next, in the same bank as a cut stream whose last read is at
+t_n + 29.
+
+When an event-end token reaches edge t + 29, the cluster stream copies the
+finished bank's 256 flags into its own pending register and clears the bank's
+flags in the same edge. From the next cycle it picks the lowest pending
+cluster each cycle, reads it, applies the region's output shift and sends it,
+so the first cluster word leaves in cycle t + 36. The stream keeps its own
+copy of the 16 output shifts, written by configuration words at the same
+offset t + 29 as the swap, and takes a snapshot at each swap. That keeps a
+run's new configuration away from the previous event's clusters.
+
+An event end that arrives while the previous stream is still running cuts it.
+The cut stream must finish its memory reads before the new event's first hit
+can touch the same bank, so it sends g - 1 clusters, where g is the gap
+between the two ends, and then a closing word. The interface document gives
+the exact rule. With event ends 504 cycles apart a stream (at most 126
+clusters) never runs long enough to be cut.
+
+Configuration order
+-------------------
+
+Configuration words travel down the pipeline like hits. A configuration word
+writes a memory, or a region register, at the same slot offset at which hits
+read it, so every hit sees exactly the configuration written by the words
+that arrived before it. Region registers are read and written at stage 1.
+Weight memory words are written in the weight fetch slot and query memory
+words at the score array's read offset, each from a 256-bit lane staging
+register beside its memory. The lane masks are kept in ``config_unit``,
+which sees every word in order, dropped ones too, and each lane 7 word
+carries a commit bit to its memory.
+
+Clocking and reset
+------------------
+
+There is one clock, ``clk``, with no generated clocks and no crossings.
+Datapath registers have no reset and are clocked through clock gates (an
+``ICGx1`` cell in the ``clock_gate`` wrapper) enabled by the valid of their
+stage, with ``scan_en`` on the test enable. Registers with a reset are never
+gated. The clock tree is built with clock wires on M5, and the SRAM clock pins
+hang on the register tree rather than on a separate macro tree. The targets
+are 40 ps of skew and 300 ps of insertion delay at the slow corner.
+
+``rst_n`` is synchronous and active low. It resets the input and output port
+registers directly, and everything between them through one registered copy,
+one cycle later. A word in the first cycle after reset is therefore accepted
+and follows the reset wave, and no output is valid in the cycle after
+``rst_n`` was sampled low. The minimum reset is 2 cycles: the first clears the
+port registers, the second reaches every inner register through the copy.
+Only control state is reset, together with the region registers.
+
+Scan
+----
+
+After the floorplan every flip-flop is replaced by ``SDFHx1``. Its only output
+is QN, so each chain inverts at every flop, which the scan shift simulation
+allows for. Eight chains are stitched by placement after global placement,
+with ``scan_in`` and ``scan_out`` on the south edge. The flow's own SDC leaves
+``scan_en`` free so that hold repair also covers shift paths, and each
+sign-off mode holds it by case analysis.
+
+Timing budgets
+--------------
+
+The sign-off corner is SS at 0.63 V and 100 C with 5% on-chip variation on
+cells and nets, 10% on the SRAM macros whose Liberty is a typical view only,
+and 27 ps of setup uncertainty. Hold is checked at FF too, with 8 ps.
+
+The hit link arrives 400 ps after the clock, counted from the mean clock
+arrival at the registers, since its aligner is across the die. That leaves
+about 460 ps after uncertainty and the flop's setup for the input buffer and
+the route to the port register, which does nothing but capture. The outputs
+must be valid 360 ps before the next edge at the adjacent sorter, so the
+output registers sit at the east pins and drive them through a buffer.
+
+SRAM read data arrive about 240 ps after the edge (218 ps with the 10%
+derate), which leaves too little for logic in the same cycle. Every memory
+output is registered before any logic uses it.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle, long east-west, sized for 54% utilization,
+where utilization is (standard cells + macros) / core area and the standard
+cells are counted from the synthesized netlist with every flip-flop at scan
+flop area. The four SRAMs stand against the north edge in data-flow order,
+each with its pin edge facing the logic that uses it.
+
+.. list-table:: Floorplan bands (x in um, for a core of about 215 x 107.5 um)
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - x
+     - North band
+     - South band
+   * - 0 to 8
+     - link receiver and configuration at the west pins
+     - link receiver and configuration
+   * - 8 to 45
+     - ``u_weight_mem`` with halos, pins east
+     - embedding unit
+   * - 45 to 70
+     - embedding and key units
+     - key unit
+   * - 70 to 107
+     - ``u_query_mem`` with halos, pins east
+     - key bus and score operand registers
+   * - 107 to 138
+     - score array and normalizer
+     - normalizer, hit meta buffer
+   * - 138 to 159
+     - ``u_accum_mem0`` with halos, pins east
+     - assignment transport
+   * - 159 to 184
+     - accumulator and cluster stream channel
+     - touched flags, cluster stream
+   * - 184 to 205
+     - ``u_accum_mem1`` with halos, pins west
+     - assignment transport
+   * - 205 to 215
+     - output registers
+     - output registers
+
+The accumulator macros are 84 um tall, which leaves a band of about 21 um
+under them for the assignment path. Macros get a 2 um halo and are placed on
+the manufacturing grid. The memory input pins need about 50 ps of hold each
+at every corner, so the hold buffers in front of them are budgeted in the
+channels beside the pin edges.
+
+The hit link pins are on the west edge and the assignment and cluster pins on
+the east edge, on M4 and M6. Clock, reset and scan pins are on the south edge
+on M5.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails, M5 and M6 straps, M7 straps to land the upper
+vias, and an M8 and M9 mesh. The block's supply pins are the M9 straps, and
+each SRAM gets macro straps to its M4 supply pins. Signals route on M1 to M7.
+The static drop must stay within 3% of the supply on each rail, with 4 mW for
+each SRAM.
+
+Threshold voltage
+-----------------
+
+LVT is the base flavour, flip-flops and clock buffers included. Timing repair
+may use SLVT on critical paths, up to 32% of the cells.
+
+Verification
+------------
+
+The Python model in ``model/`` works at the word level and defines every
+field. It generates the two 64-entry tables and writes the stimulus and the
+expected words for every bench run into ``tests/cases/``. The self-checking
+testbench in ``tb/`` reads them, compares every output in every cycle, and
+measures the latency and the hit interval itself.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - ``workload``
+     - full configuration, then full events of 126 hits at one hit every 4
+       cycles; prints the latency and interval figures and gives the
+       activity for power
+   * - ``config_order``
+     - configuration words between hits of the same region, lanes out of
+       order and repeated, incomplete lane masks, target 3
+   * - ``spacing``
+     - drops of every word type and the link-error flag
+   * - ``short_events``
+     - empty, one-hit and short events, all-under-threshold events, the
+       threshold boundary
+   * - ``back_to_back``
+     - a full event followed at once by a one-hit and an empty event, and
+       ends a few cycles apart (cut streams)
+   * - ``shift_swap``
+     - output shifts rewritten just after an event end
+   * - ``reset_mid``
+     - reset in mid-traffic, a word in the first cycle after reset, hits
+       before and after the region registers are reloaded
+   * - ``reset_random``
+     - resets of minimum length at random points of random traffic
+   * - ``saturation``
+     - every rounding and saturation bound, ties and extreme sums
+   * - ``random``
+     - long random mixed traffic

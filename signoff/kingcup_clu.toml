@@ -1,0 +1,35 @@
+# Kingcup-CLU block sign-off
+include = "signoff/kingcup_clu.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/kingcup_clu/1_synth.v"
+odb = "build/kingcup_clu/final.odb"
+gds = "build/kingcup_clu/final.gds"
+
+# Functional mode at 891 ps, scan held off
+[[mode]]
+name = "func"
+sdc = ["constraints/kingcup_clu_func.sdc"]
+
+# Scan shift at 100 MHz
+[[mode]]
+name = "shift"
+sdc = ["constraints/kingcup_clu_shift.sdc"]
+
+# The kit ships no usable behavioural model for either memory
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Scan is stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops become scan flops after the floorplan and the chains are stitched by placement"
