@@ -977,7 +977,7 @@ def build_saturation(s):
         s.hit(5, f, last=True)
     s.write_regs(5, dict(s.regs[5], threshold=0))
 
-    # A long event: 1050 full-scale hits on one cluster wrap SX and SY past 2^32
+    # A long event: 1049 full-scale hits on one cluster wrap SX and SY past 2^32
     # and hold the energy at its limit, while a few hits stay small.
     s.write_regs(5, dict(s.regs[5], output_shift=8))
     f = extreme(4)
