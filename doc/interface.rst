@@ -341,5 +341,7 @@ Scan
 
 With ``scan_en`` high the flip-flops form eight scan chains from ``scan_in`` to
 ``scan_out``. In the RTL ``scan_out`` is tied low, and the chains are stitched
-during layout. ``scan_en`` also enables every clock gate. Scan has no function
+during layout. In functional mode ``scan_out`` carries no information: the
+netlist drives it from the last flip-flop of each chain, which is a register
+with a reset, so it is never unknown after reset. ``scan_en`` also enables every clock gate. Scan has no function
 in functional mode, where ``scan_en`` must be low.

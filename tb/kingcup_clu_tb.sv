@@ -50,9 +50,9 @@ module kingcup_clu_tb;
   int    low_ps;
   int    drive_ps;
   int    sample_ps;
-  int    run_end;
-  bit    clock_enable;
-  bit    run_done;
+  int    run_end = 0;
+  bit    clock_enable = 1'b0;
+  bit    run_done = 1'b0;
 
   // Case files
   logic [103:0] stim_lines [0:MaxLines-1];
@@ -70,7 +70,7 @@ module kingcup_clu_tb;
   // Failure reporting
   int cycle;
   int mismatches;
-  bit stopped;
+  bit stopped = 1'b0;
 
   // Link tracking from the driven inputs
   int         words_sent;
@@ -276,8 +276,9 @@ module kingcup_clu_tb;
     end
     if (clu_expected) clu_next++;
 
-    if (scan_out !== 8'd0)
-      fail($sformatf("scan_out expected 00, seen %h", scan_out));
+    // The netlist drives scan_out from the last flop of each chain, so only its being known is checked
+    if ($isunknown(scan_out))
+      fail($sformatf("scan_out unknown after reset, seen %h", scan_out));
   endtask
 
   // Assignment word against the hit it answers
@@ -493,9 +494,34 @@ module kingcup_clu_tb;
     $display("test %s, period %0d ps, %0d cycles", test_name, period_ps, run_end + 1);
     $display("case lines: stimulus %0d, assignment %0d, cluster %0d", stim_count, asg_count, clu_count);
 
+    // Gate-level runs fill uninitialised variables with random values, so every counter is set here.
+    stim_next       = 0;
+    asg_next        = 0;
+    clu_next        = 0;
+    asg_matched     = 0;
+    clu_matched     = 0;
+    mismatches      = 0;
+    stopped         = 1'b0;
+    words_sent      = 0;
+    words_dropped   = 0;
+    hits_sent       = 0;
+    hits_accepted   = 0;
     last_accepted   = -1;
+    drop_seen       = 1'b0;
+    event_number    = 8'd0;
+    hit_index       = 7'd0;
+    event_hits      = 0;
     last_event_end  = -1;
+    last_event_hits = 0;
     first_cut_close = NoCycle;
+    reset_before    = 1'b0;
+    pending_head    = 0;
+    pending_tail    = 0;
+    stream_head     = 0;
+    stream_tail     = 0;
+    stream_open     = 1'b0;
+    asg_words       = 0;
+    clu_words       = 0;
     latency_min     = NoCycle;
     latency_max     = -1;
     first_asg_cycle = -1;
