@@ -79,7 +79,8 @@ different words never collide.
      - 1
      - see below
    * - ``embed_unit``
-     - 32 multiplies, sum of four plus bias, ReLU, rounding shift to 8 bits
+     - 32 multiplies as two passes of 16 (rows 0 to 3, then 4 to 7), sum
+       of four plus bias, ReLU, rounding shift to 8 bits
      - 3
      - see below
    * - ``key_unit``

@@ -1,0 +1,261 @@
+# Placed design against the floorplan and scan targets; every miss is listed
+# and the run ends non-zero if there is one.
+set check_odb   $::env(CHECK_ODB)
+set start_odb   $::env(SCAN_ODB)
+set report_file $::env(REPORT_DIR)/check_floorplan.rpt
+file mkdir $::env(REPORT_DIR)
+
+set failures {}
+set lines {}
+proc verdict {ok text} {
+    global failures lines
+    lappend lines "[expr {$ok ? {pass} : {FAIL}}]  $text"
+    if {!$ok} { lappend failures $text }
+}
+
+proc microns_of {block dbu} {
+    return [expr {double($dbu) / [$block getDbUnitsPerMicron]}]
+}
+
+proc used_area {block} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {$area + [microns_of $block [$master getWidth]] * [microns_of $block [$master getHeight]]}]
+    }
+    return $area
+}
+
+proc core_area {block} {
+    set core [$block getCoreArea]
+    return [expr {[microns_of $block [$core dx]] * [microns_of $block [$core dy]]}]
+}
+
+# Utilization at placement start
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $start_odb
+set start_block [[$start_db getChip] getBlock]
+set utilization [expr {100.0 * [used_area $start_block] / [core_area $start_block]}]
+verdict [expr {$utilization >= 50.0 && $utilization <= 60.0}] \
+    [format "utilization at placement start %.1f %% (50 to 60)" $utilization]
+
+read_db $check_odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_width [microns_of $block [$core dx]]
+set core_height [microns_of $block [$core dy]]
+
+# Outline
+set ratio [expr {$core_width / $core_height}]
+verdict [expr {abs($ratio - 2.0) <= 0.02}] [format "core %.2f x %.2f um, ratio %.3f (2:1)" $core_width $core_height $ratio]
+
+# Macros along the north edge
+# Each entry: instance, master, halo-left edge as a fraction of the core
+# width, orientation that turns the pins as planned.
+set halo $::env(MACRO_HALO)
+set plan {
+    u_weight_mem  fakeram7_64x256  0.0376  MY
+    u_query_mem   fakeram7_64x256  0.3286  MY
+    u_accum_mem0  fakeram_256x128  0.6479  MY
+    u_accum_mem1  fakeram_256x128  0.8638  R0
+}
+set boxes {}
+set grid [$tech getManufacturingGrid]
+foreach {name master_name fraction orientation} $plan {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name &&
+            [regexp "(^|\[./\])${name}(\[./\]|$)" [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} {
+        verdict 0 "$name: [llength $found] instances of $master_name"
+        continue
+    }
+    set inst [lindex $found 0]
+    set box [$inst getBBox]
+    dict set boxes $name $box
+    set left [expr {[microns_of $block [expr {[$box xMin] - [$core xMin]}]] - $halo}]
+    set planned [expr {$fraction * $core_width}]
+    set gap_north [microns_of $block [expr {[$core yMax] - [$box yMax]}]]
+    verdict [expr {abs($left - $planned) <= 3.0}] \
+        [format "%s halo from x %.1f um, planned %.1f" $name $left $planned]
+    verdict [expr {$gap_north >= 0 && $gap_north <= 0.5}] \
+        [format "%s against the north edge, %.3f um below it" $name $gap_north]
+    verdict [expr {[$inst getOrient] eq $orientation}] "$name orientation [$inst getOrient] ($orientation)"
+    verdict [expr {[$inst isFixed]}] "$name fixed ([$inst getPlacementStatus])"
+    lassign [$inst getOrigin] x y
+    verdict [expr {$x % $grid == 0 && $y % $grid == 0}] "$name on the manufacturing grid"
+
+    # Halo as a placement blockage, and no cell inside it
+    set wanted [list [expr {max([$box xMin] - round($halo * [$block getDbUnitsPerMicron]), [$core xMin])}] \
+                     [expr {max([$box yMin] - round($halo * [$block getDbUnitsPerMicron]), [$core yMin])}] \
+                     [expr {min([$box xMax] + round($halo * [$block getDbUnitsPerMicron]), [$core xMax])}] \
+                     [expr {min([$box yMax] + round($halo * [$block getDbUnitsPerMicron]), [$core yMax])}]]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area xMin] <= [lindex $wanted 0] && [$area yMin] <= [lindex $wanted 1] &&
+            [$area xMax] >= [lindex $wanted 2] && [$area yMax] >= [lindex $wanted 3]} { set covered 1 }
+    }
+    verdict $covered "$name has a placement blockage over its $halo um halo"
+    set intruders 0
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] isBlock]} continue
+        set cell [$other getBBox]
+        if {[$cell xMin] < [lindex $wanted 2] && [$cell xMax] > [lindex $wanted 0] &&
+            [$cell yMin] < [lindex $wanted 3] && [$cell yMax] > [lindex $wanted 1]} { incr intruders }
+    }
+    verdict [expr {$intruders == 0}] "$name halo free of cells ($intruders inside)"
+}
+
+# Macro overlaps
+set names [dict keys $boxes]
+for {set i 0} {$i < [llength $names]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $names]} {incr j} {
+        set a [dict get $boxes [lindex $names $i]]
+        set b [dict get $boxes [lindex $names $j]]
+        set apart [expr {[$a xMax] <= [$b xMin] || [$b xMax] <= [$a xMin] ||
+                         [$a yMax] <= [$b yMin] || [$b yMax] <= [$a yMin]}]
+        verdict $apart "[lindex $names $i] and [lindex $names $j] apart"
+    }
+}
+
+# Channels at the accumulators
+if {[dict exists $boxes u_accum_mem0] && [dict exists $boxes u_accum_mem1]} {
+    set first [dict get $boxes u_accum_mem0]
+    set second [dict get $boxes u_accum_mem1]
+    set channel [expr {[microns_of $block [expr {[$second xMin] - [$first xMax]}]] - 2 * $halo}]
+    set band [expr {[microns_of $block [expr {min([$first yMin], [$second yMin]) - [$core yMin]}]] - $halo}]
+    verdict [expr {$channel >= 20.0 && $channel <= 30.0}] \
+        [format "accumulator channel %.1f um between halos (20 to 30)" $channel]
+    verdict [expr {$band >= 16.0 && $band <= 26.0}] \
+        [format "band under the accumulators %.1f um below the halos (16 to 26)" $band]
+}
+
+# Pins
+set edges {
+    {^hit_}                                west  {M4 M6}
+    {^(asg_|clu_)}                         east  {M4 M6}
+    {^(clk|rst_n|scan_en|scan_in|scan_out)} south {M5}
+}
+foreach {pattern edge layers} $edges {
+    set count 0
+    set wrong {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp $pattern [$bterm getName]]} continue
+        incr count
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                set on_edge [dict get [list \
+                    west  [expr {[$box xMin] == [$die xMin]}] \
+                    east  [expr {[$box xMax] == [$die xMax]}] \
+                    south [expr {[$box yMin] == [$die yMin]}]] $edge]
+                if {!$on_edge || $layer ni $layers} { lappend wrong "[$bterm getName] ($layer)" }
+            }
+        }
+    }
+    verdict [expr {$count > 0 && ![llength $wrong]}] \
+        "$count pins $pattern on the $edge edge on [join $layers {, }][expr {[llength $wrong] ? ", wrong: [lrange $wrong 0 3]" : ""}]"
+}
+
+# Routing layers
+set top_layer [$tech findLayer M7]
+verdict [expr {[$block getMaxRoutingLayer] <= [$top_layer getRoutingLevel] && [$block getMaxRoutingLayer] > 0}] \
+    "signal routing up to level [$block getMaxRoutingLayer] (M7 is [$top_layer getRoutingLevel])"
+
+# Scan chains
+# Each chain is traced from scan_in[i] through buffers to the SI of the next
+# flop. Clones share SI with their register and end no chain.
+proc next_flops {net} {
+    set found {}
+    set seen {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        if {$current eq "NULL" || [dict exists $seen [$current getName]]} continue
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI" &&
+                      ![regexp {clone} [$inst getName]]} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
+proc reaches_port {net port} {
+    set seen {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        if {$current eq "NULL" || [dict exists $seen [$current getName]]} continue
+        dict set seen [$current getName] 1
+        foreach bterm [$current getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return 0
+}
+
+set chain_count $::env(SCAN_CHAINS)
+set lengths {}
+set visited {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL"} { verdict 0 "chain $chain: no port scan_in\[$chain\]"; continue }
+    set net [$port getNet]
+    set length 0
+    set last ""
+    set problem ""
+    while 1 {
+        set next [next_flops $net]
+        if {[llength $next] == 0} break
+        if {[llength $next] > 1} { set problem "forks after [llength $next] flops"; break }
+        set last [lindex $next 0]
+        if {[dict exists $visited [$last getName]]} { set problem "loops at [$last getName]"; break }
+        dict set visited [$last getName] 1
+        incr length
+        set net [[$last findITerm QN] getNet]
+    }
+    if {$problem eq "" && ![reaches_port $net "scan_out\[$chain\]"]} { set problem "does not end on scan_out\[$chain\]" }
+    if {$problem eq "" && $last ne "" && [regexp -nocase {clone|sync} [$last getName]]} {
+        set problem "ends on [$last getName]"
+    }
+    verdict [expr {$problem eq "" && $length > 0}] "chain $chain: $length flops[expr {$problem ne "" ? ", $problem" : ""}]"
+    lappend lengths $length
+}
+set flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![regexp {clone} [$inst getName]]} { incr flops }
+}
+verdict [expr {[dict size $visited] == $flops}] "[dict size $visited] of $flops scan flops on a chain"
+if {[llength $lengths] == $chain_count} {
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    verdict [expr {$spread <= 1}] "chain lengths balanced, spread $spread"
+}
+
+# Result
+set channel [open $report_file w]
+puts $channel "Floorplan and scan check of $check_odb"
+puts $channel [join $lines \n]
+puts $channel "[llength $failures] failures"
+close $channel
+puts [join $lines \n]
+if {[llength $failures]} {
+    puts stderr "check_floorplan: [llength $failures] failures, see $report_file"
+    exit 1
+}
+puts "check_floorplan: all checks pass"

@@ -1,0 +1,135 @@
+# Session setup and checks shared by the OpenROAD stages
+set top          $::env(TOP)
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir      $::env(LIB_DIR)
+set build_dir    $::env(BUILD_DIR)
+set report_dir   $::env(REPORT_DIR)
+set flow_sdc     $::env(FLOW_SDC)
+file mkdir $report_dir
+
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+# Physical views
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach lef $::env(CELL_LEFS) { read_lef $lef }
+foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+
+# Slow corner only until clock tree synthesis
+# The standard cells go first, so the session takes their units (ps, fF)
+# before the SRAM views (ns, pF) are read.
+foreach vt {LVT SLVT} {
+    foreach family {AO_%s_SS_nldm_211120 INVBUF_%s_SS_nldm_220122 OA_%s_SS_nldm_211120
+                    SIMPLE_%s_SS_nldm_211120 SEQ_%s_SS_nldm_220123} {
+        read_liberty $lib_dir/asap7sc7p5t_[format $family $vt].lib
+    }
+}
+foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
+
+# Cells the flow may not add
+# SDFHx1 is the only flop that repair may pick; SLVT is opened in the
+# placement finish under its own limit.
+proc restrict_cells {} {
+    set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFF* */SDFL* */ICG* */DHL* */DLL*}]
+    set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+}
+
+proc load_checkpoint {odb} {
+    read_db $odb
+    restrict_cells
+}
+
+# Supply and routing layers
+proc connect_supplies {} {
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+# Data pins
+# The link comes in on the west edge and the results leave on the east edge,
+# on M4 and M6. The south pins are fixed by the floorplan.
+proc place_data_pins {} {
+    set_io_pin_constraint -region left:* -pin_names [get_ports {hit_valid hit_type* hit_data*}]
+    set_io_pin_constraint -region right:* -pin_names [get_ports {asg_valid asg_data* clu_valid clu_data*}]
+    place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 0.5
+}
+
+# Errors on constraints
+# OpenSTA only warns when a name in a list matches nothing, so the output of
+# read_sdc is captured and any such warning stops the run.
+proc read_checked_sdc {file} {
+    tee -variable output [list read_sdc $file]
+    foreach line [split $output \n] {
+        if {[regexp -nocase {not found|no match|matches nothing} $line]} {
+            error "constraints: $line"
+        }
+    }
+}
+
+proc check_constrained {report} {
+    tee -file $report {check_setup -verbose}
+    set text [string trim [read [set channel [open $report]]]]
+    close $channel
+    if {$text ne ""} {
+        error "constraints: check_setup is not clean, see $report"
+    }
+}
+
+proc check_supply_pins {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne [[$iterm getMTerm] getSigType]} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "supply: [llength $open] supply pins unconnected, first [lrange $open 0 4]"
+    }
+}
+
+# Macros inside the core, on the grid and apart
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {![$inst isFixed]} { error "macro $name is not fixed" }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} { error "macro $name is off the manufacturing grid" }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                error "macros $name and [$other getName] overlap"
+            }
+        }
+        lappend macros $inst
+    }
+    return $macros
+}
+
+proc write_checkpoint {odb} {
+    write_db $odb
+    puts "checkpoint: $odb"
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

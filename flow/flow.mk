@@ -1,0 +1,139 @@
+# Kingcup-CLU physical flow through placement (Yosys and OpenROAD)
+
+FLOW_DIR      := flow
+FLOW_BUILD    := build/kingcup_clu
+FLOW_REPORTS  := $(FLOW_BUILD)/reports
+FLOW_LOGS     := $(FLOW_BUILD)/logs
+DESIGN_JSON   ?= design.json
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+KEY_DIMS      ?=
+PYTHON        ?= python3
+export KEY_DIMS
+OPENROAD      ?= openroad
+YOSYS         ?= yosys
+
+# Design sources
+design_field = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d.get("$(1)") or []))')
+export TOP         := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null || echo kingcup_clu)
+export RTL_FILES   := $(call design_field,files)
+export RTL_INCDIRS := $(call design_field,inc)
+export RTL_DEFINES := $(call design_field,defines)
+
+# Platform
+export PLATFORM_DIR
+export LIB_DIR     := $(FLOW_BUILD)/lib
+export CELL_LEFS   := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                      $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                      $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export MACRO_LEFS  := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export MACRO_LIBS  := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+KIT_LIBS := $(foreach vt,LVT SLVT,$(foreach corner,SS TT FF, \
+              asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib \
+              asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib \
+              asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+# Settings by stage
+export CLOCK_PERIOD_PS   := 891
+export CORE_UTILIZATION  ?= 0.54
+export CORE_MARGIN       ?= 2.16
+export MACRO_HALO        ?= 2.0
+export TAP_CELL          ?= TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE      ?= 25
+export MIN_ROUTING_LAYER ?= M2
+export MIN_CLOCK_ROUTING_LAYER ?= M4
+export MAX_ROUTING_LAYER := M7
+export SCAN_CHAINS       := 8
+export PLACE_DENSITY     ?= 0.62
+export CLONE_FANOUT      ?= 24
+export SLVT_LIMIT        ?= 0.32
+export THREADS           ?= 4
+
+# Files
+export FLOW_SDC      := constraints/kingcup_clu_flow.sdc
+export FUNC_SDC      := constraints/kingcup_clu_func.sdc
+export BUILD_DIR     := $(FLOW_BUILD)
+export REPORT_DIR    := $(FLOW_REPORTS)
+export SYNTH_NETLIST := $(FLOW_BUILD)/1_synth.v
+export FLOORPLAN_ODB := $(FLOW_BUILD)/2_floorplan.odb
+export PDN_ODB       := $(FLOW_BUILD)/3_pdn.odb
+export SCAN_ODB      := $(FLOW_BUILD)/4_scan.odb
+export GPL_ODB       := $(FLOW_BUILD)/5_gpl.odb
+export CLONE_ODB     := $(FLOW_BUILD)/6_clone.odb
+export PLACE_ODB     := $(FLOW_BUILD)/7_place.odb
+export PLACE_DEF     := $(FLOW_BUILD)/7_place.def
+export CHECK_ODB     ?= $(PLACE_ODB)
+
+FLOW_SDC_FILES := $(FLOW_SDC) $(FUNC_SDC)
+OR_COMMON      := $(FLOW_DIR)/common.tcl
+run_openroad    = mkdir -p $(FLOW_LOGS) && /usr/bin/time -f '$(1): %e s' -a -o $(FLOW_LOGS)/runtime.txt \
+                  $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(1).log; \
+                  test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: synth floorplan pdn scan gpl clone place check-floorplan synth-sizes flow-clean
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_ODB)
+pdn: $(PDN_ODB)
+scan: $(SCAN_ODB)
+gpl: $(GPL_ODB)
+clone: $(CLONE_ODB)
+place: $(PLACE_ODB)
+
+# Run-time copies of the kit's Liberty
+$(LIB_DIR)/.copied:
+	mkdir -p $(LIB_DIR)
+	for lib in $(KIT_LIBS); do \
+	  if [ -f $(PLATFORM_DIR)/lib/NLDM/$$lib.gz ]; then gunzip -c $(PLATFORM_DIR)/lib/NLDM/$$lib.gz > $(LIB_DIR)/$$lib; \
+	  else cp $(PLATFORM_DIR)/lib/NLDM/$$lib $(LIB_DIR)/$$lib; fi; \
+	done
+	touch $@
+
+# 1. Synthesis
+$(SYNTH_NETLIST): $(FLOW_DIR)/synth.tcl $(RTL_FILES) $(DESIGN_JSON) $(LIB_DIR)/.copied
+	mkdir -p $(FLOW_LOGS)
+	TMPDIR=/tmp /usr/bin/time -f 'synth: %e s' -a -o $(FLOW_LOGS)/runtime.txt \
+	  $(YOSYS) -q -l $(FLOW_LOGS)/synth.log -c $(FLOW_DIR)/synth.tcl
+
+# Cell counts at both key widths, each in its own folder
+synth-sizes: $(LIB_DIR)/.copied
+	for dims in 2 4; do \
+	  $(MAKE) --no-print-directory KEY_DIMS=$$dims FLOW_BUILD=$(FLOW_BUILD)/key_dims_$$dims \
+	    LIB_DIR=$(LIB_DIR) $(FLOW_BUILD)/key_dims_$$dims/1_synth.v || exit 1; \
+	done
+	mkdir -p $(FLOW_REPORTS)
+	$(PYTHON) $(FLOW_DIR)/cell_counts.py $(FLOW_BUILD)/key_dims_2/reports/synth_stat.rpt \
+	  $(FLOW_BUILD)/key_dims_4/reports/synth_stat.rpt | tee $(FLOW_REPORTS)/synth_sizes.rpt
+
+# 2. Floorplan
+$(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(OR_COMMON) $(FLOW_SDC_FILES)
+	$(call run_openroad,floorplan)
+
+# 3. Power grid
+$(PDN_ODB): $(FLOORPLAN_ODB) $(FLOW_DIR)/pdn.tcl
+	$(call run_openroad,pdn)
+
+# 4. Scan flops
+$(SCAN_ODB): $(PDN_ODB) $(FLOW_DIR)/scan_swap.tcl
+	$(call run_openroad,scan_swap)
+
+# 5. Global placement and scan chains
+$(GPL_ODB): $(SCAN_ODB) $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl
+	$(call run_openroad,global_place)
+
+# 6. Register cloning
+$(CLONE_ODB): $(GPL_ODB) $(FLOW_DIR)/clone_operands.tcl
+	$(call run_openroad,clone_operands)
+
+# 7. Placement finish and reports
+$(PLACE_ODB): $(CLONE_ODB) $(FLOW_DIR)/place_finish.tcl $(FLOW_DIR)/place_report.tcl $(FLOW_DIR)/render_layout.py
+	$(call run_openroad,place_finish)
+	$(call run_openroad,place_report)
+	klayout -b -r $(FLOW_DIR)/render_layout.py -rd def_file=$(PLACE_DEF) -rd png_file=$(FLOW_REPORTS)/placed.png \
+	  -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
+	  > $(FLOW_LOGS)/render_layout.log 2>&1 || { cat $(FLOW_LOGS)/render_layout.log; exit 1; }
+
+check-floorplan: $(PLACE_ODB)
+	$(call run_openroad,check_floorplan)
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/1_synth.v $(FLOW_REPORTS) $(FLOW_LOGS)

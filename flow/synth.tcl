@@ -1,0 +1,73 @@
+# Synthesis of kingcup_clu for the flat ASAP7 macro (Yosys)
+yosys -import
+
+set top        $::env(TOP)
+set lib_dir    $::env(LIB_DIR)
+set netlist    $::env(SYNTH_NETLIST)
+set report_dir $::env(REPORT_DIR)
+set period     $::env(CLOCK_PERIOD_PS)
+file mkdir $report_dir [file dirname $netlist]
+
+# Libraries
+set seq_lib   $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set logic_libs [list \
+    $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib \
+    $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib \
+    $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib]
+
+foreach lib [concat $logic_libs [list $seq_lib]] {
+    read_liberty -lib $lib
+}
+foreach lib $::env(MACRO_LIBS) {
+    read_liberty -lib $lib
+}
+
+# Elaboration
+set slang_args [list --top $top]
+if {$::env(KEY_DIMS) ne ""} { lappend slang_args -G KEY_DIMS=$::env(KEY_DIMS) }
+foreach dir $::env(RTL_INCDIRS) { lappend slang_args -I $dir }
+foreach define $::env(RTL_DEFINES) { lappend slang_args -D $define }
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# Generic synthesis
+# Flops are named inside their modules, before flattening, so each register
+# keeps its module's path (u_score.*) even where it drives an output port.
+synth -top $top -booth -noabc -run :fine
+synth -top $top -booth -noabc -run fine:check
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+flatten
+opt -full
+opt_clean -purge
+
+# Flops
+# Only DFFHQNx1 is allowed: it is the one flop with a scan twin (SDFHx1)
+# that the scan swap after floorplanning can use.
+set flop_dont_use {DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFL* DFFASRHQNx1_* SDF* DHL* DLL* ICG*}
+set dont_use_args {}
+foreach pattern $flop_dont_use { lappend dont_use_args -dont_use $pattern }
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt -purge
+
+# Logic
+# No adder map (FAx1, HAxp5) and no x1p/xp cells, as in the kit's own flow.
+set abc_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_* SDF* ICG* DFF* DHL* DLL*}
+set abc_args {}
+foreach lib $logic_libs { lappend abc_args -liberty $lib }
+foreach pattern $abc_dont_use { lappend abc_args -dont_use $pattern }
+abc -D $period {*}$abc_args
+opt_clean -purge
+
+# Constants and assigns
+hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+setundef -zero
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+opt_clean -purge
+
+check -assert -mapped
+set stat_args {}
+foreach lib [concat $logic_libs [list $seq_lib]] { lappend stat_args -liberty $lib }
+tee -o $report_dir/synth_stat.rpt stat -top $top {*}$stat_args
+write_verilog -noattr -noexpr -nohex -nodec $netlist
