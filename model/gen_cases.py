@@ -8,8 +8,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from kingcup_model import (  # noqa: E402
-    CONFIG, EVENT_END, HIT, LAST_HIT, LANES, LANE_BITS, NO_TARGET, QUERY,
-    REGION_REGS, REGIONS, SLOTS, WEIGHT, ModelError, Word, config_word,
+    CONFIG, EVENT_END, EXP, HIT, LAST_HIT, LANES, LANE_BITS, NO_TARGET, QUERY,
+    RECIP, REGION_REGS, REGIONS, SLOTS, WEIGHT, ModelError, Word, config_word,
     decode_region, field, hit_word, pack_queries, pack_weights, region_data,
     rne, score_hit, simulate, unpack_queries, unpack_weights)
 
@@ -640,6 +640,22 @@ def build_back_to_back(s):
     s.idle(3)
     s.hit(0, last=True)
     s.idle(60)
+
+    # A dropped last hit and a dropped end 2 and 3 cycles after the last hit,
+    # then a hit 4 cycles after it. That hit belongs to the event after next,
+    # in the same bank, and looks up its touched flag in the edge where the
+    # swap clears the bank. Its cluster was touched in the bank's previous
+    # event, so a lookup that missed the clear would add those sums.
+    for _ in range(2):
+        picks = rng.sample(targets, 6)
+        for _, region, f in picks:
+            s.hit(region, f)
+        s.cycle -= 2
+        s.hit(rng.randrange(REGIONS), last=True, gap=1)
+        s.end(gap=1)
+        for n, (_, region, f) in enumerate(rng.sample(picks, 4) + rng.sample(targets, 4)):
+            s.hit(region, f, last=n == 7)
+        s.idle(60)
     s.goals = ["stream_cut", "stream_cut_exact_fit", "stream_full_tight", "stream_empty"]
 
 
@@ -690,6 +706,30 @@ def build_shift_swap(s):
     event_hits(6)
     s.end()
     s.idle(60)
+
+    # Region 14 keeps its output shift while the other regions are rewritten
+    # with the opposite bit 3. The edit turns the placeholder after those
+    # writes into a region 14 write that takes their bit 3, which must change
+    # the stream.
+    weight_words, query_words = random_contents(rng)
+    s.load_region(14, weight_words, query_words,
+                  calibrate(rng, weight_words, query_words, 9, under_fraction=0.0))
+    region_14 = distinct_hits(s, [14])
+    for shift in (9, 6):
+        s.write_regs(14, dict(s.regs[14], output_shift=shift))
+        others = [5, 6, 7] if shift & 8 else [8, 9]
+        for region in regions:
+            s.write_regs(region, dict(s.regs[region], output_shift=rng.choice(others)))
+        placeholder = s.filler()
+        for _, region, f in region_14 + rng.sample(targets, 6):
+            s.hit(region, f, energy=rng.randint(20000, 65535), x=rng.randint(20, 63),
+                  y=rng.randint(20, 63))
+        end = s.end()
+        stray = dict(s.regs[14], output_shift=shift ^ 8)
+        edit = {placeholder: (1, 1, CONFIG, config_word(REGION_REGS, 0, 14, regs_data(stray)))}
+        s.sensitive(f"region 14 takes bit 3 of a later shift, end at {end}", edit, [],
+                    range(end + 36, end + 36 + 12))
+        s.idle(60)
     s.goals = ["stream_full"] + [f"output_shift_{n}" for n in range(5, 10)]
 
 
@@ -776,6 +816,40 @@ def build_reset_mid(s):
     for _ in range(8):
         s.hit(rng.choice(regions))
     s.hit(0, last=True)
+    s.idle(60)
+
+    # A query lane 7 four cycles before a reset. The lane 6 before it names a
+    # word of region 1 in its ignored address bits, where a commit that
+    # outlived the reset would land. Region 3 is never hit.
+    victim = 4 * 1 + rng.randrange(4)
+    address = 4 * 3 + rng.randrange(4)
+    value = random_contents(rng)[1][address % 4]
+    for lane in range(LANES - 2):
+        s.lane(QUERY, address, value, lane)
+    s.put(CONFIG, config_word(QUERY, 6, victim, field(value, 192, 32)))
+    s.lane(QUERY, address, value, 7)
+    s.reset(settled=False)
+    reload()
+    stray = value & ~(0xFFFFFFFF << 224) | field(value, 192, 32) << 224
+    for _ in range(4):
+        f = s.contrasting_features(1, queries={victim: stray})
+        if f is None:
+            raise GeneratorError("reset_mid: no hit shows a query write to region 1")
+        s.hit(1, f)
+        s.hit(rng.choice(regions))
+    s.hit(1, last=True)
+    s.idle(60)
+
+    # A reset that lands while a hit reads the old sums of its cluster
+    _, region, f = rng.choice(targets)
+    s.hit(region, f)
+    reading = s.hit(region, f)
+    s.cycle = reading + 26
+    s.reset()
+    reload()
+    for _ in range(4):
+        s.hit(region, f)
+    s.hit(rng.choice(regions), last=True)
     s.idle(60)
     s.goals = ["reset_mid_collection", "reset_mid_event", "reset_discards_cluster_words",
                "reset_discards_assignment_words", "reset_after_recent_lane7",
@@ -905,6 +979,47 @@ def build_reset_random(s):
     build_random(s, resets=True)
 
 
+def tie_region():
+    """Contents that give k_d = f_d for d = 0..3 at zero shifts, so that every
+    even slot scores u = -255 * f0 + f1 and every odd slot u = -255 * f2 + f3."""
+    embed = [[int(j == i) for j in range(4)] for i in range(4)]
+    embed += [[-int(j == i) for j in range(4)] for i in range(4)]
+    key = [[0] * 8 for _ in range(8)]
+    for row, source in ((0, 0), (1, 1), (2, 2), (3, 3), (4, 0), (6, 2)):
+        key[row][source] = 1
+        key[row][source + 4] = -1
+    even = [-128, 1, 0, 0, -127, 0, 0, 0]
+    odd = [0, 0, -128, 1, 0, 0, -127, 0]
+    query = [odd if q % 2 else even for q in range(SLOTS)]
+    return pack_weights(embed, key, [0] * 8, [0] * 8), pack_queries(query)
+
+
+# Largest |u| that tie_features can give
+TIE_LIMIT = 127 * 255 + 127
+
+
+def tie_features(even_u, odd_u):
+    features = []
+    for u in (even_u, odd_u):
+        n = round(u / 255)
+        features += [-n, u - 255 * n]
+    return features
+
+
+def outcome(scores):
+    best = max(scores)
+    total = sum(EXP[min(best - score, 63)] for score in scores)
+    return scores.index(best), RECIP[total >> 6]
+
+
+def step_shows(scores, slots, step):
+    """True when moving the score of any one of the slots by step changes the
+    winner or the confidence."""
+    expected = outcome(scores)
+    return all(outcome(scores[:j] + [scores[j] + step] + scores[j + 1:]) != expected
+               for j in slots)
+
+
 def build_saturation(s):
     rng = s.rng
     extremes = [-128, -127, -1, 0, 1, 126, 127]
@@ -987,6 +1102,58 @@ def build_saturation(s):
         else:
             s.hit(5, f, energy=65535, x=63, y=63)
     s.hit(1, f, energy=65535, x=63, y=63, last=True)
+    s.idle(60)
+
+    # Score rounding at every shift, in every slot. First all 16 slots hold
+    # the same exact tie, so rounding any one of them up shows. Then one group
+    # of eight slots holds a tie plus one lower bit and the other group sits
+    # far enough below that rounding any one of the eight down moves the
+    # confidence. Above shift 12 the scores span too little for the second
+    # test. A quotient of -2 has every bit above its lowest one set, so a
+    # sticky bit taken from the quotient shows too.
+    weight_words, query_words = tie_region()
+    regs = {"embed_shift": 0, "key_shift": 0, "score_shift": 0, "output_shift": 4, "threshold": 0}
+    s.load_region(6, weight_words, query_words, regs)
+    even_slots, odd_slots = range(0, SLOTS, 2), range(1, SLOTS, 2)
+
+    def tie_hit(even_u, odd_u, slots, quotient, step):
+        f = tie_features(even_u, odd_u)
+        slot, confidence, _, details = score_hit(f, *s.region_config(6))
+        scores = details["scores"]
+        if (slot, confidence) != outcome(scores):
+            raise GeneratorError(f"saturation: the winner rule disagrees with the model at {f}")
+        if any(scores[j] != quotient for j in slots) or not step_shows(scores, slots, step):
+            return None
+        return f
+
+    def sticky_hit(shift, low_bit, tested):
+        for q in (0, -2, 2, 4, -4, 6, -6):
+            for distance in range(2, 64):
+                upper = (q << shift) + (1 << (shift - 1)) + (1 << low_bit)
+                lower = (q + 1 - distance) << shift
+                if max(abs(upper), abs(lower)) > TIE_LIMIT:
+                    continue
+                pair = (upper, lower) if tested is even_slots else (lower, upper)
+                f = tie_hit(*pair, tested, q + 1, -1)
+                if f is not None:
+                    return f
+        raise GeneratorError(f"saturation: no sticky test for bit {low_bit} at score shift {shift}")
+
+    for shift in range(1, 16):
+        s.write_regs(6, dict(regs, score_shift=shift))
+        planned = []
+        for q in (-2, 0, 2):
+            tie = (q << shift) + (1 << (shift - 1))
+            if abs(tie) <= TIE_LIMIT:
+                f = tie_hit(tie, tie, range(SLOTS), q, 1)
+                if f is None:
+                    raise GeneratorError(f"saturation: the tie {tie} at score shift {shift} "
+                                         "does not show")
+                planned.append(f)
+        for low_bit in range(shift - 1 if shift <= 12 else 0):
+            planned += [sticky_hit(shift, low_bit, tested) for tested in (even_slots, odd_slots)]
+        for n, f in enumerate(planned):
+            s.hit(6, f, last=n == len(planned) - 1)
     s.idle(60)
     s.goals = [
         "embed_negative", "embed_clip", "embed_max", "embed_free", "embed_tie_even", "embed_tie_odd",
