@@ -26,7 +26,7 @@ bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 early: build/kingcup_clu/7_place.odb
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early build/kingcup_clu/7_place.odb --out build/signoff/early

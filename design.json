@@ -64,8 +64,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/kingcup_clu_func.sdc",
-      "constraints/kingcup_clu_shift.sdc"
+      "constraints/kingcup_clu_flow.sdc"
     ]
   },
   "goal": {

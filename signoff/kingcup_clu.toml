@@ -33,3 +33,63 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops become scan flops after the floorplan and the chains are stitched by placement"
+
+# Clock, reset and scan ports on the south edge, driven like the hit link
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.36]
+load_ff = 4
+modes = ["func"]
+
+# Scan shift at 10 ns: every port at 40% of the period
+[[timing.port]]
+name = "hit_*"
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+modes = ["shift"]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+modes = ["shift"]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+modes = ["shift"]
+
+[[timing.port]]
+name = "asg_*"
+output_ns = [0.0, 4.0]
+load_ff = 4
+modes = ["shift"]
+
+[[timing.port]]
+name = "clu_*"
+output_ns = [0.0, 4.0]
+load_ff = 4
+modes = ["shift"]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 4.0]
+load_ff = 4
+modes = ["shift"]

@@ -1,0 +1,42 @@
+Kingcup-CLU runs
+================
+
+One row per flow run that decided something. Slack figures are at the SS
+corner with the functional constraints, 5% OCV and 27 ps of setup
+uncertainty, and with placement-estimated parasitics unless the stage says
+otherwise. Each run has a short record beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 10 10 10 10 10 12 12
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - r01
+     - 851a75c
+     - synthesis, ``KEY_DIMS`` 2 and 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,833 and 8,756
+     - 49,370 and 62,371
+   * - r02
+     - 7cbc83b
+     - placement
+     - -8.2
+     - -166.2
+     - -7.6 (ideal clock, before hold repair)
+     - not run
+     - not run
+     - 7,826
+     - 53,064
