@@ -1,5 +1,4 @@
-# Placed design against the floorplan and scan targets; every miss is listed
-# and the run ends non-zero if there is one.
+# Placed design held to the floorplan and scan targets
 set check_odb   $::env(CHECK_ODB)
 set start_odb   $::env(SCAN_ODB)
 set report_file $::env(REPORT_DIR)/check_floorplan.rpt
@@ -52,15 +51,8 @@ set ratio [expr {$core_width / $core_height}]
 verdict [expr {abs($ratio - 2.0) <= 0.02}] [format "core %.2f x %.2f um, ratio %.3f (2:1)" $core_width $core_height $ratio]
 
 # Macros along the north edge
-# Each entry: instance, master, halo-left edge as a fraction of the core
-# width, orientation that turns the pins as planned.
 set halo $::env(MACRO_HALO)
-set plan {
-    u_weight_mem  fakeram7_64x256  0.0376  MY
-    u_query_mem   fakeram7_64x256  0.3286  MY
-    u_accum_mem0  fakeram_256x128  0.6479  MY
-    u_accum_mem1  fakeram_256x128  0.8638  R0
-}
+set plan $::env(MACRO_PLAN)
 set boxes {}
 set grid [$tech getManufacturingGrid]
 foreach {name master_name fraction orientation} $plan {

@@ -1,4 +1,4 @@
-# Session setup and checks shared by the OpenROAD stages
+# Session setup and checks for every OpenROAD stage
 set top          $::env(TOP)
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir      $::env(LIB_DIR)
@@ -8,6 +8,8 @@ set flow_sdc     $::env(FLOW_SDC)
 file mkdir $report_dir
 
 set_thread_count $::env(THREADS)
+# The kit's SIMPLE libraries give timing groups on output pins, as its own
+# flow also silences.
 suppress_message STA 1212
 
 # Physical views
@@ -27,8 +29,8 @@ foreach vt {LVT SLVT} {
 foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
 
 # Cells the flow may not add
-# SDFHx1 is the only flop that repair may pick; SLVT is opened in the
-# placement finish under its own limit.
+# Repair may only size scan flops (SDFH). SLVT is opened in the placement
+# finish under its own limit.
 proc restrict_cells {} {
     set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFF* */SDFL* */ICG* */DHL* */DLL*}]
     set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
@@ -39,7 +41,7 @@ proc load_checkpoint {odb} {
     restrict_cells
 }
 
-# Supply and routing layers
+# Supply connections
 proc connect_supplies {} {
     add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

@@ -54,16 +54,9 @@ puts $plan [format "planned utilization          %10.1f %%" \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Macros along the north edge in data-flow order
-# Each entry: instance name, master, left edge of its halo as a fraction of
-# the core width, orientation. The fakeram pins are on the west side of the
-# master, so MY turns them east.
+# The fakeram pins are on the west side of the master, so MY turns them east.
 set halo $::env(MACRO_HALO)
-set macro_plan {
-    u_weight_mem  fakeram7_64x256  0.0376  MY
-    u_query_mem   fakeram7_64x256  0.3286  MY
-    u_accum_mem0  fakeram_256x128  0.6479  MY
-    u_accum_mem1  fakeram_256x128  0.8638  R0
-}
+set macro_plan $::env(MACRO_PLAN)
 set core_box [$block getCoreArea]
 set core_left [microns [$core_box xMin]]
 set core_top [microns [$core_box yMax]]

@@ -13,7 +13,7 @@ OPENROAD      ?= openroad
 YOSYS         ?= yosys
 
 # Design sources
-design_field = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d.get("$(1)") or []))')
+design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d.get("$(1)") or []))')
 export TOP         := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null || echo kingcup_clu)
 export RTL_FILES   := $(call design_field,files)
 export RTL_INCDIRS := $(call design_field,inc)
@@ -37,6 +37,13 @@ export CLOCK_PERIOD_PS   := 891
 export CORE_UTILIZATION  ?= 0.54
 export CORE_MARGIN       ?= 2.16
 export MACRO_HALO        ?= 2.0
+# Macros along the north edge in data-flow order: instance, master, left edge
+# of the halo as a fraction of the core width, orientation (MY puts the
+# fakeram pins east)
+export MACRO_PLAN        := u_weight_mem fakeram7_64x256 0.0376 MY \
+                            u_query_mem fakeram7_64x256 0.3286 MY \
+                            u_accum_mem0 fakeram_256x128 0.6479 MY \
+                            u_accum_mem1 fakeram_256x128 0.8638 R0
 export TAP_CELL          ?= TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE      ?= 25
 export MIN_ROUTING_LAYER ?= M2
@@ -68,6 +75,9 @@ OR_COMMON      := $(FLOW_DIR)/common.tcl
 run_openroad    = mkdir -p $(FLOW_LOGS) && /usr/bin/time -f '$(1): %e s' -a -o $(FLOW_LOGS)/runtime.txt \
                   $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(1).log; \
                   test $${PIPESTATUS[0]} -eq 0
+
+# A stage that fails leaves no checkpoint behind
+.DELETE_ON_ERROR:
 
 .PHONY: synth floorplan pdn scan gpl clone place check-floorplan synth-sizes flow-clean
 
@@ -109,30 +119,31 @@ $(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(OR_COMMON) $(FLOW
 	$(call run_openroad,floorplan)
 
 # 3. Power grid
-$(PDN_ODB): $(FLOORPLAN_ODB) $(FLOW_DIR)/pdn.tcl
+$(PDN_ODB): $(FLOORPLAN_ODB) $(FLOW_DIR)/pdn.tcl $(OR_COMMON)
 	$(call run_openroad,pdn)
 
 # 4. Scan flops
-$(SCAN_ODB): $(PDN_ODB) $(FLOW_DIR)/scan_swap.tcl
+$(SCAN_ODB): $(PDN_ODB) $(FLOW_DIR)/scan_swap.tcl $(OR_COMMON)
 	$(call run_openroad,scan_swap)
 
 # 5. Global placement and scan chains
-$(GPL_ODB): $(SCAN_ODB) $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl
+$(GPL_ODB): $(SCAN_ODB) $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(OR_COMMON) $(FLOW_SDC_FILES)
 	$(call run_openroad,global_place)
 
 # 6. Register cloning
-$(CLONE_ODB): $(GPL_ODB) $(FLOW_DIR)/clone_operands.tcl
+$(CLONE_ODB): $(GPL_ODB) $(FLOW_DIR)/clone_operands.tcl $(OR_COMMON) $(FLOW_SDC_FILES)
 	$(call run_openroad,clone_operands)
 
 # 7. Placement finish and reports
-$(PLACE_ODB): $(CLONE_ODB) $(FLOW_DIR)/place_finish.tcl $(FLOW_DIR)/place_report.tcl $(FLOW_DIR)/render_layout.py
+$(PLACE_ODB): $(CLONE_ODB) $(FLOW_DIR)/place_finish.tcl $(FLOW_DIR)/place_report.tcl $(FLOW_DIR)/render_layout.py \
+              $(OR_COMMON) $(FLOW_SDC_FILES)
 	$(call run_openroad,place_finish)
 	$(call run_openroad,place_report)
 	klayout -b -r $(FLOW_DIR)/render_layout.py -rd def_file=$(PLACE_DEF) -rd png_file=$(FLOW_REPORTS)/placed.png \
 	  -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
 	  > $(FLOW_LOGS)/render_layout.log 2>&1 || { cat $(FLOW_LOGS)/render_layout.log; exit 1; }
 
-check-floorplan: $(PLACE_ODB)
+check-floorplan: $(PLACE_ODB) $(FLOW_DIR)/check_floorplan.tcl
 	$(call run_openroad,check_floorplan)
 
 flow-clean:

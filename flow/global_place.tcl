@@ -18,6 +18,7 @@ place_data_pins
 # Placement
 global_placement -timing_driven -routability_driven -density $density
 
+# Scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
 connect_supplies
 check_supply_pins

@@ -1,0 +1,171 @@
+# Clock tree, timing repair at both corners, legal placement
+source [file join [file dirname [info script]] common.tcl]
+
+# Fast corner
+foreach vt {LVT SLVT} {
+    foreach family {AO_%s_FF_nldm_211120 INVBUF_%s_FF_nldm_220122 OA_%s_FF_nldm_211120
+                    SIMPLE_%s_FF_nldm_211120 SEQ_%s_FF_nldm_220123} {
+        read_liberty $lib_dir/asap7sc7p5t_[format $family $vt].lib
+    }
+}
+set slow_libs {}
+set fast_libs {}
+foreach lib [get_libs *] {
+    set name [get_name $lib]
+    if {[string match *_FF_* $name]} {
+        lappend fast_libs $name
+    } elseif {[string match *_SS_* $name]} {
+        lappend slow_libs $name
+    } else {
+        lappend slow_libs $name
+        lappend fast_libs $name
+    }
+}
+define_scene ss -mode default -liberty $slow_libs
+define_scene ff -mode default -liberty $fast_libs
+
+load_checkpoint $::env(PLACE_ODB)
+read_checked_sdc $flow_sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+
+# SRAM clock pins off the tree
+# Left on the clock net, the SRAMs get a macro tree of their own that is
+# clocked well ahead of the registers, which costs hold buffers on every
+# SRAM input. They are hung on the register tree once it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm clk]
+    if {[$iterm getNet] ne $clock_net} { error "cts: [$inst getName]/clk is not on the clock net" }
+    $iterm disconnect
+    lappend sram_clocks $iterm
+}
+
+# Clock tree
+# Repair after the tree stops with ODB-0445 on nets that carry the root's
+# non-default rule, so the tree is built without one.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -sink_clustering_enable -apply_ndr none
+estimate_parasitics -placement
+
+# SRAM clocks from the leaf level
+# Each SRAM gets a buffer of its own beside the clock pin, fed from the net
+# that feeds the nearest leaf buffer, so the SRAM sees the registers'
+# latency without loading a leaf with 25 fF.
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    set registers 0
+    foreach sink [[$output getNet] getITerms] {
+        if {[$sink isInputSignal] && ![string match clkbuf* [[$sink getInst] getName]]} { incr registers }
+    }
+    if {$registers} { lappend leaf_buffers $inst }
+}
+set index 0
+foreach iterm $sram_clocks {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    set best 1e30
+    foreach inst $leaf_buffers {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $inst
+        }
+    }
+    foreach leaf_iterm [$nearest getITerms] {
+        if {[$leaf_iterm isInputSignal]} { set feed [$leaf_iterm getNet] }
+    }
+    set master [$nearest getMaster]
+    set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    foreach buffer_iterm [$buffer getITerms] {
+        if {[$buffer_iterm isInputSignal]} { $buffer_iterm connect $feed }
+        if {[$buffer_iterm isOutputSignal]} { $buffer_iterm connect $net }
+    }
+    $iterm connect $net
+
+    # Placed outside the halo on the pin's side of the macro
+    set macro_box [[$iterm getInst] getBBox]
+    set halo [dbu $::env(MACRO_HALO)]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set x [expr {[$macro_box xMin] - $halo - [$master getWidth]}]
+    } else {
+        set x [expr {[$macro_box xMax] + $halo}]
+    }
+    $buffer setLocation $x [expr {min($pin_y, [$macro_box yMin] - $halo - [$master getHeight])}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [[$iterm getInst] getName]/clk from [$nearest getName] via [$buffer getName]"
+    incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Constraints on the built tree
+# Port budgets count from the registers' mean clock arrival, so the SDC is
+# read again once the tree exists.
+set ::clock_tree_built 1
+read_checked_sdc $flow_sdc
+estimate_parasitics -placement
+report_clock_skew -setup -scenes ss -digits 1
+report_clock_latency -scenes ss -digits 1
+
+# Setup repair
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_timing -setup -skip_last_gasp
+report_worst_slack -max -digits 1
+
+# Hold repair
+# The margin covers the step from estimated to extracted parasitics. The
+# SRAM inputs want about 50 ps of hold at every corner, so most buffers land
+# at their pins.
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+
+# Legal placement
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/cts_check_placement.rpt
+connect_supplies
+check_supply_pins
+estimate_parasitics -placement
+check_constrained $report_dir/cts_check_setup.rpt
+
+# Reports
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+tee -file $report_dir/cts_clock.rpt {
+    report_clock_skew -setup -scenes ss -digits 1
+    report_clock_skew -hold -scenes ff -digits 1
+    report_clock_latency -scenes ss -digits 1
+}
+tee -file $report_dir/cts_setup.rpt {report_checks -path_delay max -scenes ss -group_path_count 5 -format end}
+tee -file $report_dir/cts_hold.rpt {report_checks -path_delay min -scenes {ss ff} -group_path_count 5 -format end}
+set summary [open $report_dir/cts_summary.rpt w]
+foreach {label delay scene} {"setup WNS at SS" max ss "hold WNS at SS" min ss "setup WNS at FF" max ff "hold WNS at FF" min ff} {
+    puts $summary [format "%-18s %8.1f ps" $label [expr {[sta::worst_slack_scene [sta::find_scene $scene] $delay] * 1e12}]]
+}
+puts $summary [format "%-18s %8.1f ps" "setup TNS at SS" [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene ss] max] * 1e12}]]
+puts $summary [format "%-18s %8d" "hold buffers" $hold_buffers]
+puts $summary [format "%-18s %8d of %d cells (%.1f %%)" "SLVT" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+close $summary
+puts [read [set channel [open $report_dir/cts_summary.rpt]]][close $channel]
+
+write_checkpoint $::env(CTS_ODB)
