@@ -95,9 +95,9 @@ different words never collide.
      - see below
    * - ``normalizer``
      - max of 16, clamped differences, exponent table, sum, reciprocal
-       table, threshold
-     - 6
-     - up to 24
+       table, threshold, then two transport registers east
+     - 4
+     - 19 to 24
    * - ``hit_meta``
      - 8-entry buffer of each hit's fields from stage 1 to the assignment
        stage
@@ -117,11 +117,15 @@ different words never collide.
      - off the latency path
      - 29 onwards
 
-The counted work takes 23 of the 28 cycles. The other five are transport
-registers that carry data along the 215 um long axis, past the memories.
+The counted work takes 21 of the 28 cycles. The other seven are transport
+registers that carry data along the 220 um long axis, past the memories.
 Every multiply, reduction and normalization stage is sized to a similar
 amount of logic, so that the slowest and fastest differ by less than 180 ps
-at routed sign-off. Short stages are merged rather than left near empty.
+at routed sign-off. Short stages are merged rather than left near empty: the
+normalizer sums all 16 table weights, looks up the reciprocal and compares
+with the threshold in one stage, since each of these alone was 280 to 550 ps
+shorter than a multiply stage in the first placement (run r03 has the
+figures).
 
 Accumulation and streaming
 --------------------------

@@ -79,7 +79,7 @@ run_openroad    = mkdir -p $(FLOW_LOGS) && /usr/bin/time -f '$(1): %e s' -a -o $
 # A stage that fails leaves no checkpoint behind
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn scan gpl clone place check-floorplan synth-sizes flow-clean
+.PHONY: synth floorplan pdn scan gpl clone place check-floorplan stage-report synth-sizes flow-clean
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -142,6 +142,12 @@ $(PLACE_ODB): $(CLONE_ODB) $(FLOW_DIR)/place_finish.tcl $(FLOW_DIR)/place_report
 	klayout -b -r $(FLOW_DIR)/render_layout.py -rd def_file=$(PLACE_DEF) -rd png_file=$(FLOW_REPORTS)/placed.png \
 	  -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
 	  > $(FLOW_LOGS)/render_layout.log 2>&1 || { cat $(FLOW_LOGS)/render_layout.log; exit 1; }
+
+# Worst path of each hit pipeline stage against the slowest
+STAGE_ODB ?= $(PLACE_ODB)
+export STAGE_ODB STAGE_SPEF
+stage-report: $(STAGE_ODB) $(FLOW_DIR)/stage_report.tcl
+	$(call run_openroad,stage_report)
 
 check-floorplan: $(PLACE_ODB) $(FLOW_DIR)/check_floorplan.tcl
 	$(call run_openroad,check_floorplan)

@@ -1,8 +1,8 @@
 // Winner and confidence of the 16 slot scores. Stages 19 and 20 find the
 // largest score and the lowest slot that holds it, stage 21 turns each
-// distance to the maximum into a table weight, stages 22 and 23 sum the
-// weights, and stage 24 looks up the confidence and compares it with the
-// threshold in the output registers.
+// distance to the maximum into a table weight, and stage 22 sums the weights,
+// looks up the confidence and compares it with the threshold. Stages 23 and
+// 24 carry the result east.
 module normalizer
   import kingcup_tables_pkg::*;
 (
@@ -155,9 +155,26 @@ module normalizer
     end
   end
 
-  // sums of four weights
-  logic       clk22;
-  logic [9:0] group_sum [0:3];
+  // total weight, confidence and threshold
+  // The sum of all 16 weights, the reciprocal table and the compare share one
+  // stage, because each alone is far shorter than a multiply stage. The
+  // winner register from stage 20 and the threshold from stage 19 still hold
+  // here, so neither is copied.
+  logic        clk22;
+  logic [11:0] total;
+  logic [7:0]  confidence;
+  logic [3:0]  slot22;
+  logic [7:0]  confidence22;
+  logic        under22;
+
+  always_comb begin
+    total = '0;
+    for (int q = 0; q < 16; q++) begin
+      total = total + 12'(weight[q]);
+    end
+  end
+
+  assign confidence = RECIP_TABLE[8*total[11:6] +: 8];
 
   clock_gate u_gate22 (
     .clk         (clk),
@@ -167,15 +184,16 @@ module normalizer
   );
 
   always_ff @(posedge clk22) begin
-    for (int g = 0; g < 4; g++) begin
-      group_sum[g] <= 10'(weight[4*g]) + 10'(weight[4*g+1]) + 10'(weight[4*g+2]) + 10'(weight[4*g+3]);
-    end
+    slot22 <= winner;
+    confidence22 <= confidence;
+    under22 <= confidence < threshold19;
   end
 
-  // total weight
-  logic        clk23;
-  logic [11:0] total;
-  logic [7:0]  threshold23;
+  // transport to the east
+  logic       clk23;
+  logic [3:0] slot23;
+  logic [7:0] confidence23;
+  logic       under23;
 
   clock_gate u_gate23 (
     .clk         (clk),
@@ -185,16 +203,12 @@ module normalizer
   );
 
   always_ff @(posedge clk23) begin
-    total <= 12'(group_sum[0]) + 12'(group_sum[1]) + 12'(group_sum[2]) + 12'(group_sum[3]);
-    threshold23 <= threshold19;
+    slot23 <= slot22;
+    confidence23 <= confidence22;
+    under23 <= under22;
   end
 
-  // confidence and threshold
-  // The winner register from stage 20 still holds here, so it is not copied.
-  logic       clk24;
-  logic [7:0] confidence;
-
-  assign confidence = RECIP_TABLE[8*total[11:6] +: 8];
+  logic clk24;
 
   clock_gate u_gate24 (
     .clk         (clk),
@@ -204,9 +218,9 @@ module normalizer
   );
 
   always_ff @(posedge clk24) begin
-    nrm_slot <= winner;
-    nrm_confidence <= confidence;
-    nrm_under <= confidence < threshold23;
+    nrm_slot <= slot23;
+    nrm_confidence <= confidence23;
+    nrm_under <= under23;
   end
 
 endmodule

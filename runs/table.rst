@@ -40,3 +40,13 @@ otherwise. Each run has a short record beside this table.
      - not run
      - 7,826
      - 53,064
+   * - r03
+     - see record
+     - placement
+     - -16.3
+     - -181.5
+     - -7.6 (ideal clock, before hold repair)
+     - not run
+     - not run
+     - 7,843
+     - 53,346
