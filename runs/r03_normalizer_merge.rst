@@ -26,7 +26,7 @@ turned stages 23 and 24 into plain transport registers toward the east, so
 the latency stays exactly 28 cycles. The bench passes all ten runs, and the
 mutation check with the same draw still catches 29 of 30 and 19 of 20.
 
-Commit of this run: the one that carries this record. ``make place
+Commit d06cb60, ``make place
 check-floorplan`` into a separate build folder, 4 threads:
 
 .. list-table::

@@ -41,7 +41,7 @@ otherwise. Each run has a short record beside this table.
      - 7,826
      - 53,064
    * - r03
-     - see record
+     - d06cb60
      - placement
      - -16.3
      - -181.5

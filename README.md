@@ -8,9 +8,9 @@ energy sums of every touched cluster when an event ends. It is one flat ASAP7
 hard macro, `kingcup_clu`, at 891 ps (1.122 GHz), with about 50,000 cells and
 four SRAM macros. The chip carries 24 copies.
 
-![Placed design, run r02](doc/images/placed.png)
+![Placed design, run r03](doc/images/placed.png)
 
-The picture is the placed design of run r02: the weight and query memories
+The picture is the placed design of run r03: the weight and query memories
 (left) and the two accumulator banks (right) stand against the north edge,
 hits enter on the west edge and results leave on the east edge.
 
@@ -21,17 +21,18 @@ tree, routing, GDS and the full sign-off run have not been done yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS, 5% OCV, 27 ps uncertainty | 891 ps, WNS >= 0 | WNS -8.2 ps, TNS -166 ps after placement (placement parasitics, ideal clock) | r02, 7cbc83b |
+| Clock at SS, 5% OCV, 27 ps uncertainty | 891 ps, WNS >= 0 | WNS -16.3 ps, TNS -182 ps after placement (placement parasitics, ideal clock) | r03, d06cb60 |
 | Latency, hit to assignment word | exactly 28 cycles | 28 minimum, 28 maximum (bench workload) | `make bench`, 084051d |
 | Hit interval, sustained | one hit every 4 cycles | 4.0 cycles (bench workload) | `make bench`, 084051d |
-| Size | about 50,000 cells | 49,370 synthesized, 53,064 placed | r01 851a75c, r02 7cbc83b |
-| Starting utilization | 54% | 54.4% at placement start, 56.3% after repair | r02, 7cbc83b |
-| Outline | 2:1 rectangle | core 221.94 x 110.97 um | r02, 7cbc83b |
-| SLVT share | at most 32% of cells | 0.9% after placement repair | r02, 7cbc83b |
-| Sinks of score and normalizer registers | at most 24 | 0 over 24 after cloning (154 clones) | r02, 7cbc83b |
-| Mutants (bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make mutants`, 084051d |
-| Coverage (bench) | 90% lines and branches | passes | `make mutants`, 084051d |
-| Hold at FF, skew, insertion, per-stage balance, IR drop, DRC, LVS | see the specification | not run yet | none |
+| Size | about 50,000 cells | 49,370 synthesized (r01), 53,346 placed (r03) | r01 851a75c, r03 d06cb60 |
+| Starting utilization | 54% | 54.4% at placement start, 56.3% after repair | r03, d06cb60 |
+| Outline | 2:1 rectangle | core 221.94 x 110.97 um | r03, d06cb60 |
+| SLVT share | at most 32% of cells | 1.2% after placement repair | r03, d06cb60 |
+| Sinks of score and normalizer registers | at most 24 | 0 over 24 after cloning | r03, d06cb60 |
+| Per-stage balance | every stage within 180 ps of the slowest | 13 of 14 stages within; table weights 190.5 ps faster (placement estimate) | r03, d06cb60 |
+| Mutants (bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make mutants`, d06cb60 |
+| Coverage (bench) | 90% lines and branches | passes | `make mutants`, d06cb60 |
+| Hold at FF, skew, insertion, IR drop, DRC, LVS | see the specification | not run yet | none |
 
 ## Using the repository
 
@@ -64,9 +65,9 @@ created by the flow and never committed.
 ## Open items
 
 - Clock tree, routing, GDS, hand-off views and the full sign-off run.
-- Per-stage timing report (every multiply, reduction and normalization stage
-  within 180 ps of the slowest) needs routed parasitics. In the placed run the
-  longest stages are the embedding sums and the key and score products.
+- Per-stage balance: in the placed run r03 the table-weight stage of the
+  normalizer is 190.5 ps faster than the slowest stage, 10 ps outside the
+  band; the report counts at routed sign-off, which has not been run.
 - Two mutants survive the bench because nothing at the ports can show them:
   the stream's memory read enable stuck at 1 while the stream is idle (the
   extra read's data are never used), and the reset of the accumulator's
