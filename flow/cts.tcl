@@ -48,30 +48,54 @@ foreach inst [$block getInsts] {
 
 # Clock tree
 # Repair after the tree stops with ODB-0445 on nets that carry the root's
-# non-default rule, so the tree is built without one.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -sink_clustering_enable -apply_ndr none
+# non-default rule, so the tree is built without one. Level balancing pads
+# the ungated registers to the depth of the clock-gated branches.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_enable -balance_levels -apply_ndr none
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_checked_sdc $flow_sdc
 
 # SRAM clocks from the leaf level
 # Each SRAM gets a buffer of its own beside the clock pin, fed from the net
-# that feeds the nearest leaf buffer, so the SRAM sees the registers'
+# that feeds the nearest ungated leaf buffer, so the SRAM sees the registers'
 # latency without loading a leaf with 25 fF.
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return [$iterm getNet] }
+    }
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+}
+
+proc ungated {inst clock_net} {
+    while {[string match BUF* [[$inst getMaster] getName]]} {
+        set net [input_net $inst]
+        if {$net eq $clock_net} { return 1 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+    }
+    return 0
+}
+
 set leaf_buffers {}
 foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { set output $iterm }
+    if {![string match clkbuf* [$inst getName]] || ![ungated $inst $clock_net]} continue
+    foreach sink [[output_net $inst] getITerms] {
+        if {[string match *DF* [[[$sink getInst] getMaster] getName]]} {
+            lappend leaf_buffers $inst
+            break
+        }
     }
-    set registers 0
-    foreach sink [[$output getNet] getITerms] {
-        if {[$sink isInputSignal] && ![string match clkbuf* [[$sink getInst] getName]]} { incr registers }
-    }
-    if {$registers} { lappend leaf_buffers $inst }
 }
 set index 0
 foreach iterm $sram_clocks {
-    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$iterm getAvgXY] - pin_x pin_y
     set nearest ""
     set best 1e30
     foreach inst $leaf_buffers {
@@ -82,9 +106,7 @@ foreach iterm $sram_clocks {
             set nearest $inst
         }
     }
-    foreach leaf_iterm [$nearest getITerms] {
-        if {[$leaf_iterm isInputSignal]} { set feed [$leaf_iterm getNet] }
-    }
+    set feed [input_net $nearest]
     set master [$nearest getMaster]
     set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
     set net [odb::dbNet_create $block clknet_sram_$index]
@@ -103,7 +125,7 @@ foreach iterm $sram_clocks {
     } else {
         set x [expr {[$macro_box xMax] + $halo}]
     }
-    $buffer setLocation $x [expr {min($pin_y, [$macro_box yMin] - $halo - [$master getHeight])}]
+    $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
     puts "cts: [[$iterm getInst] getName]/clk from [$nearest getName] via [$buffer getName]"
     incr index
@@ -111,10 +133,9 @@ foreach iterm $sram_clocks {
 detailed_placement
 estimate_parasitics -placement
 
-# Constraints on the built tree
+# Constraints on the final tree
 # Port budgets count from the registers' mean clock arrival, so the SDC is
-# read again once the tree exists.
-set ::clock_tree_built 1
+# read again now that the tree is complete.
 read_checked_sdc $flow_sdc
 estimate_parasitics -placement
 report_clock_skew -setup -scenes ss -digits 1
@@ -141,6 +162,7 @@ connect_supplies
 check_supply_pins
 estimate_parasitics -placement
 check_constrained $report_dir/cts_check_setup.rpt
+write_checkpoint $::env(CTS_ODB)
 
 # Reports
 set slvt 0
@@ -151,11 +173,9 @@ foreach inst [$block getInsts] {
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
-tee -file $report_dir/cts_clock.rpt {
-    report_clock_skew -setup -scenes ss -digits 1
-    report_clock_skew -hold -scenes ff -digits 1
-    report_clock_latency -scenes ss -digits 1
-}
+tee -file $report_dir/cts_clock.rpt {report_clock_latency -scenes ss -digits 1}
+tee -append -file $report_dir/cts_clock.rpt {report_clock_skew -setup -scenes ss -digits 1}
+tee -append -file $report_dir/cts_clock.rpt {report_clock_skew -hold -scenes ff -digits 1}
 tee -file $report_dir/cts_setup.rpt {report_checks -path_delay max -scenes ss -group_path_count 5 -format end}
 tee -file $report_dir/cts_hold.rpt {report_checks -path_delay min -scenes {ss ff} -group_path_count 5 -format end}
 set summary [open $report_dir/cts_summary.rpt w]
@@ -168,4 +188,3 @@ puts $summary [format "%-18s %8d of %d cells (%.1f %%)" "SLVT" $slvt $cells [exp
 close $summary
 puts [read [set channel [open $report_dir/cts_summary.rpt]]][close $channel]
 
-write_checkpoint $::env(CTS_ODB)

@@ -22,8 +22,8 @@ tree, routing, GDS and the full sign-off run have not been done yet.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock at SS, 5% OCV, 27 ps uncertainty | 891 ps, WNS >= 0 | WNS -16.3 ps, TNS -182 ps after placement (placement parasitics, ideal clock) | r03, d06cb60 |
-| Latency, hit to assignment word | exactly 28 cycles | 28 minimum, 28 maximum (bench workload) | `make bench`, 084051d |
-| Hit interval, sustained | one hit every 4 cycles | 4.0 cycles (bench workload) | `make bench`, 084051d |
+| Latency, hit to assignment word | exactly 28 cycles | 28 minimum, 28 maximum (bench workload) | `make bench`, d06cb60 |
+| Hit interval, sustained | one hit every 4 cycles | 4.0 cycles (bench workload) | `make bench`, d06cb60 |
 | Size | about 50,000 cells | 49,370 synthesized (r01), 53,346 placed (r03) | r01 851a75c, r03 d06cb60 |
 | Starting utilization | 54% | 54.4% at placement start, 56.3% after repair | r03, d06cb60 |
 | Outline | 2:1 rectangle | core 221.94 x 110.97 um | r03, d06cb60 |
