@@ -47,9 +47,8 @@ foreach inst [$block getInsts] {
 }
 
 # Clock tree
-# Repair after the tree stops with ODB-0445 on nets that carry the root's
-# non-default rule, so the tree is built without one. Level balancing pads
-# the ungated registers to the depth of the clock-gated branches.
+# repair_timing after the tree can stop with ODB-0445 on nets that carry the
+# root's non-default rule, so the tree is built without one.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_enable -balance_levels -apply_ndr none
 estimate_parasitics -placement
@@ -147,9 +146,8 @@ repair_timing -setup -skip_last_gasp
 report_worst_slack -max -digits 1
 
 # Hold repair
-# The margin covers the step from estimated to extracted parasitics. The
-# SRAM inputs want about 50 ps of hold at every corner, so most buffers land
-# at their pins.
+# The margin covers the step from estimated to extracted parasitics. Note
+# that the SRAM inputs need about 50 ps of hold at every corner.
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]

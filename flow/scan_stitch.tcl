@@ -15,10 +15,11 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A chain may end only on a register of the RTL: no clone and no
-# synchronizer stage.
-proc plain_register {inst} {
-    return [expr {![regexp -nocase {clone|sync} [$inst getName]]}]
+proc pin_center {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "scan: no port $name" }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Snake through bands of band_height, upward or downward.
@@ -33,38 +34,94 @@ proc snake {flops band_height upward} {
     return [lmap entry [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $keyed]]] {lindex $entry 3}]
 }
 
-# Scan flops by x
+# Chain ends
+# scan_out follows the last flop of its chain in functional mode, so every
+# chain ends on a control register with a synchronous reset. A candidate is
+# taken by name, must be clocked by clk without a clock gate, since a gate
+# with an unknown enable stops the clock during reset, and must see rst_n or
+# rst_n_q within a few gates of its D pin. Clones and synchronizers are out.
+set end_pattern {^rst_n_q_reg$|^u_\w+\.hit|valid|event_count}
+set clock_net [[$block findBTerm clk] getNet]
+set reset_port_net [[$block findBTerm rst_n] getNet]
+
+proc reaches_reset {net depth} {
+    global reset_port_net
+    if {$net eq "NULL"} { return 0 }
+    if {$net eq $reset_port_net} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[$driver getName] eq "rst_n_q_reg"} { return 1 }
+        if {$depth == 0 || [[$driver getMaster] isBlock] ||
+            [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$driver getMaster] getName]]} { return 0 }
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [reaches_reset [$input getNet] [expr {$depth - 1}]]} { return 1 }
+        }
+    }
+    return 0
+}
+
+proc reset_register {inst} {
+    global end_pattern clock_net
+    set name [$inst getName]
+    if {![regexp $end_pattern $name] || [regexp -nocase {clone|sync} $name]} { return 0 }
+    if {[[$inst findITerm CLK] getNet] ne $clock_net} { return 0 }
+    return [reaches_reset [[$inst findITerm D] getNet] 4]
+}
+
 # scan_en may already be buffered by the timing-driven placement, so the
 # flops are found by master.
 set flops {}
+set candidates {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    lappend flops [list [lindex [center $inst] 0] [$inst getName] $inst]
+    lappend flops $inst
+    if {[reset_register $inst]} { lappend candidates $inst }
 }
-set flops [lmap entry [lsort -index 0 -integer [lsort -index 1 $flops]] {lindex $entry 2}]
 set total [llength $flops]
 if {$total < $chain_count} { error "scan: only $total scan flops for $chain_count chains" }
+if {[llength $candidates] < $chain_count} {
+    error "scan: [llength $candidates] registers with a synchronous reset for $chain_count chain ends"
+}
+
+# Each scan_out takes the nearest free candidate, closest pairs first.
+set pairs {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lassign [pin_center $block "scan_out\[$chain\]"] pin_x pin_y
+    foreach inst $candidates {
+        lassign [center $inst] x y
+        lappend pairs [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $chain [$inst getName] $inst]
+    }
+}
+set ends {}
+set taken {}
+foreach pair [lsort -index 0 -integer [lsort -index 2 [lsort -index 1 -integer $pairs]]] {
+    lassign $pair distance chain name inst
+    if {[dict exists $ends $chain] || [dict exists $taken $name]} continue
+    dict set ends $chain $inst
+    dict set taken $name 1
+}
+
+# Scan flops by x
+set keyed {}
+foreach inst $flops {
+    if {[dict exists $taken [$inst getName]]} continue
+    lappend keyed [list [lindex [center $inst] 0] [$inst getName] $inst]
+}
+set flops [lmap entry [lsort -index 0 -integer [lsort -index 1 $keyed]] {lindex $entry 2}]
 
 set chains {}
 set start 0
+set body [llength $flops]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set size [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
+    set size [expr {$body / $chain_count + ($chain < $body % $chain_count)}]
     set strip [lrange $flops $start [expr {$start + $size - 1}]]
     incr start $size
 
     set half [expr {($size + 1) / 2}]
     set order [concat [snake [lrange $strip 0 [expr {$half - 1}]] $band_height 1] \
-                      [snake [lrange $strip $half end] $band_height 0]]
-
-    # Move the nearest plain register to the tail if needed
-    if {![plain_register [lindex $order end]]} {
-        for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-            if {[plain_register [lindex $order $index]]} break
-        }
-        if {$index < 0} { error "scan: chain $chain has no plain register to end on" }
-        set tail [lindex $order $index]
-        set order [concat [lreplace $order $index $index] [list $tail]]
-    }
+                      [snake [lrange $strip $half end] $band_height 0] \
+                      [list [dict get $ends $chain]]]
     lappend chains $order
 }
 

@@ -3,10 +3,14 @@ include = "signoff/kingcup_clu.limits.toml"
 design = "design.json"
 patience = 3
 
+# Flow build folder; another run's folder can be judged with -D build=...
+[vars]
+build = "build/kingcup_clu"
+
 [files]
-synth = "build/kingcup_clu/1_synth.v"
-odb = "build/kingcup_clu/final.odb"
-gds = "build/kingcup_clu/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # Functional mode at 891 ps, scan held off
 [[mode]]
