@@ -32,6 +32,8 @@ early: build/kingcup_clu/7_place.odb
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early build/kingcup_clu/7_place.odb --out build/signoff/early
 
 include flow/flow.mk
+include flow/backend.mk
+include flow/checks.mk
 
 # Continuous integration: function checks, flow through placement, early sign-off
 ci: model-test mutants place check-floorplan early

@@ -35,11 +35,12 @@ proc snake {flops band_height upward} {
 }
 
 # Chain ends
-# scan_out follows the last flop of its chain in functional mode, so every
-# chain ends on a control register with a synchronous reset. A candidate is
-# taken by name, must be clocked by clk without a clock gate, since a gate
-# with an unknown enable stops the clock during reset, and must see rst_n or
-# rst_n_q within a few gates of its D pin. Clones and synchronizers are out.
+# scan_out follows the last flop of its chain in functional mode and must be
+# known after reset, so each chain ends on a control register with a
+# synchronous reset. Candidates are picked by name and must see rst_n or
+# rst_n_q a few gates (not counting buffers) before D. They must also run on
+# the ungated clk, because a clock gate with an unknown enable holds its
+# registers through the reset.
 set end_pattern {^rst_n_q_reg$|^u_\w+\.hit|valid|event_count}
 set clock_net [[$block findBTerm clk] getNet]
 set reset_port_net [[$block findBTerm rst_n] getNet]
@@ -54,8 +55,9 @@ proc reaches_reset {net depth} {
         if {[$driver getName] eq "rst_n_q_reg"} { return 1 }
         if {$depth == 0 || [[$driver getMaster] isBlock] ||
             [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$driver getMaster] getName]]} { return 0 }
+        set next [expr {[regexp {^(BUF|INV)} [[$driver getMaster] getName]] ? $depth : $depth - 1}]
         foreach input [$driver getITerms] {
-            if {[$input isInputSignal] && [reaches_reset [$input getNet] [expr {$depth - 1}]]} { return 1 }
+            if {[$input isInputSignal] && [reaches_reset [$input getNet] $next]} { return 1 }
         }
     }
     return 0

@@ -1,0 +1,73 @@
+# Kingcup-CLU back end: clock tree, routing, finish and GDS (OpenROAD and KLayout)
+
+export CTS_ODB   := $(FLOW_BUILD)/8_cts.odb
+export GRT_ODB   := $(FLOW_BUILD)/9_grt.odb
+export ROUTE_ODB := $(FLOW_BUILD)/10_route.odb
+export FINAL_ODB := $(FLOW_BUILD)/final.odb
+export FINAL_DEF := $(FLOW_BUILD)/final.def
+export FINAL_V   := $(FLOW_BUILD)/final.v
+FINAL_GDS        := $(FLOW_BUILD)/final.gds
+
+# Settings by stage
+export CTS_ROOT_BUFFER       ?= BUFx16f_ASAP7_75t_SL
+export CTS_BUFFERS           ?= BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export HOLD_MARGIN_PS        ?= 15
+export GRT_LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+export GRT_HOLD_BUFFER_PERCENT ?= 40
+export ROUTE_THREADS         ?= 8
+export ROUTE_ITERATIONS      ?= 64
+export FILL_CELLS            ?= $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export CLOCK_SKEW_LIMIT_PS      ?= 40
+export CLOCK_INSERTION_LIMIT_PS ?= 300
+CELL_GDS  := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CLOCK_REPORT_ODB ?= $(FINAL_ODB)
+VT_REPORT_ODB    ?= $(FINAL_ODB)
+
+.PHONY: cts grt route final gds clock-report vt-report
+
+cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(ROUTE_ODB)
+final: $(FINAL_ODB)
+gds: $(FINAL_GDS)
+
+# 8. Clock tree and repair at both corners
+$(CTS_ODB): $(PLACE_ODB) $(FLOW_DIR)/cts.tcl $(OR_COMMON) $(FLOW_SDC_FILES)
+	$(call run_openroad,cts)
+
+# 9. Global route
+$(GRT_ODB): $(CTS_ODB) $(FLOW_DIR)/global_route.tcl $(OR_COMMON) $(FLOW_SDC_FILES)
+	$(call run_openroad,global_route)
+
+# 10. Detailed route
+$(ROUTE_ODB): $(GRT_ODB) $(FLOW_DIR)/detailed_route.tcl $(OR_COMMON) $(FLOW_SDC_FILES)
+	$(call run_openroad,detailed_route)
+
+# 11. Fill and final views
+$(FINAL_ODB): $(ROUTE_ODB) $(FLOW_DIR)/finish.tcl $(OR_COMMON) $(FLOW_SDC_FILES)
+	$(call run_openroad,finish)
+
+# 12. GDS
+$(FINAL_GDS): $(FINAL_ODB) $(FLOW_DIR)/stream_gds.py
+	/usr/bin/time -f 'stream_gds: %e s' -a -o $(FLOW_LOGS)/runtime.txt \
+	  klayout -b -r $(FLOW_DIR)/stream_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -rd top=$(TOP) \
+	  -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd cell_gds="$(CELL_GDS)" > $(FLOW_LOGS)/stream_gds.log 2>&1 || { cat $(FLOW_LOGS)/stream_gds.log; exit 1; }
+	cat $(FLOW_LOGS)/stream_gds.log
+
+# Clock tree at each corner, one session each
+clock-report: $(CLOCK_REPORT_ODB) $(FLOW_DIR)/clock_report.tcl
+	mkdir -p $(FLOW_LOGS)
+	status=0; \
+	for corner in SS TT FF; do \
+	  CORNER=$$corner REPORT_ODB=$(CLOCK_REPORT_ODB) $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/clock_report.tcl \
+	    > $(FLOW_LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
+	  grep -v '^\[INFO ODB' $(FLOW_LOGS)/clock_report_$$corner.log; \
+	done; \
+	exit $$status
+
+vt-report: $(VT_REPORT_ODB) $(FLOW_DIR)/vt_report.tcl
+	mkdir -p $(FLOW_LOGS)
+	REPORT_ODB=$(VT_REPORT_ODB) $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/vt_report.tcl 2>&1 | tee $(FLOW_LOGS)/vt_report.log; \
+	  test $${PIPESTATUS[0]} -eq 0

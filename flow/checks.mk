@@ -1,0 +1,28 @@
+# Netlist simulations outside the sign-off command
+
+PYTHON       ?= python3
+OPENROAD     ?= openroad
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_BUILD   ?= build/kingcup_clu
+PLACE_ODB    ?= $(FLOW_BUILD)/7_place.odb
+CHECKS_DIR   := build/scan_checks
+NETLIST      ?= build/kingcup_clu/final.v
+NETLIST_DIR   = $(CHECKS_DIR)/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))
+
+.PHONY: place-netlist scan-shift four-state
+
+# Netlist of the placed database, to run both checks before routing
+PLACED_NETLIST := $(CHECKS_DIR)/$(notdir $(FLOW_BUILD))/7_place.v
+place-netlist: $(PLACED_NETLIST)
+$(PLACED_NETLIST): $(PLACE_ODB)
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@D)/write_netlist.tcl
+	$(OPENROAD) -no_init -no_splash -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || \
+	  { cat $(@D)/write_netlist.log; rm -f $@; exit 1; }
+	test -s $@
+
+scan-shift: $(NETLIST) flow/scan_shift.py tb/scan_shift_tb.sv
+	$(PYTHON) flow/scan_shift.py --netlist $(NETLIST) --build $(NETLIST_DIR) --platform $(PLATFORM_DIR)
+
+four-state: $(NETLIST) flow/four_state.py flow/scan_shift.py
+	$(PYTHON) flow/four_state.py --netlist $(NETLIST) --build $(NETLIST_DIR) --platform $(PLATFORM_DIR)
