@@ -50,3 +50,13 @@ otherwise. Each run has a short record beside this table.
      - not run
      - 7,843
      - 53,346
+   * - r04
+     - dc06bd2
+     - routed, GDS, sign-off by groups
+     - -58.5 (sign-off, extracted)
+     - see record
+     - +6.8 at FF (sign-off)
+     - 0
+     - 0 router violations; deck DRC see record
+     - 9,082
+     - 66,629

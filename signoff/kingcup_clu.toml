@@ -97,3 +97,9 @@ name = "scan_out*"
 output_ns = [0.0, 4.0]
 load_ff = 4
 modes = ["shift"]
+
+# Spare bits of the assignment word
+[[allow]]
+what = "constant_output"
+names = ["asg_data[62]", "asg_data[63]"]
+reason = "bits 63:62 of the assignment word are specified as zero"

@@ -14,25 +14,33 @@ The picture is the placed design of run r03: the weight and query memories
 (left) and the two accumulator banks (right) stand against the north edge,
 hits enter on the west edge and results leave on the east edge.
 
-**Status: not signed off.** The design is placed on its floorplan. Clock
-tree, routing, GDS and the full sign-off run have not been done yet.
+**Status: not signed off.** The design is routed and streamed to GDS (run
+r04). The sign-off command, run check group by check group on that database,
+passes every function, logic, layout and LVS check but fails setup at SS by
+58.5 ps, clock slew at TT and two electrical items. Every open item is listed
+in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS, 5% OCV, 27 ps uncertainty | 891 ps, WNS >= 0 | WNS -16.3 ps, TNS -182 ps after placement (placement parasitics, ideal clock) | r03, d06cb60 |
+| Clock at SS, 5% OCV, 27 ps uncertainty | 891 ps, WNS >= 0 | -58.5 ps after routing, 118 endpoints (sign-off, extracted) | r04, dc06bd2 |
+| Hold at SS, TT, FF, 8 ps uncertainty | >= 0 | +20.3, +16.0, +6.8 ps (sign-off) | r04, dc06bd2 |
 | Latency, hit to assignment word | exactly 28 cycles | 28 minimum, 28 maximum (bench workload) | `make bench`, d06cb60 |
 | Hit interval, sustained | one hit every 4 cycles | 4.0 cycles (bench workload) | `make bench`, d06cb60 |
-| Size | about 50,000 cells | 49,370 synthesized (r01), 53,346 placed (r03) | r01 851a75c, r03 d06cb60 |
+| Size | about 50,000 cells | 49,423 synthesized, 66,629 placed after the clock tree and 10,897 hold buffers | r04, dc06bd2 |
 | Starting utilization | 54% | 54.4% at placement start, 56.3% after repair | r03, d06cb60 |
 | Outline | 2:1 rectangle | core 221.94 x 110.97 um | r03, d06cb60 |
-| SLVT share | at most 32% of cells | 1.2% after placement repair | r03, d06cb60 |
+| SLVT share | at most 32% of cells | 4.7% of the final cells (own report) | r04, dc06bd2 |
 | Sinks of score and normalizer registers | at most 24 | 0 over 24 after cloning | r03, d06cb60 |
-| Per-stage balance | every stage within 180 ps of the slowest | 13 of 14 stages within; table weights 190.5 ps faster (placement estimate) | r03, d06cb60 |
+| Per-stage balance | every stage within 180 ps of the slowest | 12 of 14 stages within at routed SS; table weights 242 ps and key rounding 194 ps faster | r04, dc06bd2 |
+| Clock skew and insertion at SS | 40 ps, 300 ps | 61.2 ps, 199 ps (own report); sign-off skew 78 ps | r04, dc06bd2 |
+| Clock slew at TT | at most 60 ps | 109 ps on 20 pins | r04, dc06bd2 |
+| Static IR drop | 3% per rail | 1.26% at 46.7 mW on the workload | r04, dc06bd2 |
+| DRC, LVS | clean | router 0 violations; LVS passes; deck DRC see runs/ | r04, dc06bd2 |
+| Scan shift, four-state run | every chain flushes, no unknown control output | 8 chains pass; reset_mid and spacing pass in Icarus | r04, dc06bd2 |
 | Mutants (bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make mutants`, d06cb60 |
 | Coverage (bench) | 90% lines and branches | passes | `make mutants`, d06cb60 |
-| Hold at FF, skew, insertion, IR drop, DRC, LVS | see the specification | not run yet | none |
 
 ## Using the repository
 
@@ -40,7 +48,8 @@ tree, routing, GDS and the full sign-off run have not been done yet.
 |---|---|
 | `make ci` | the test command: model self-test and generated-file check, the sign-off command's lock, design, bench, coverage and mutants checks, the flow through placement, the floorplan and scan check, and the early sign-off run on the placed database |
 | `make bench`, `make mutants` | function checks alone |
-| `make place` | synthesis, floorplan, power grid, scan, global placement, cloning and placement repair into `build/kingcup_clu/` |
+| `make place`, `make gds` | the flow through placement, and on through clock tree, routing and finish to GDS, into `build/kingcup_clu/` |
+| `make stage-report`, `make clock-report`, `make vt-report`, `make scan-shift`, `make four-state` | the project's own checks for what the sign-off command does not measure |
 | `make synth-sizes` | cell counts at `KEY_DIMS` 2 and 4 |
 | `make tables`, `make cases` | regenerate the ROM package and the bench cases from the model |
 
@@ -64,10 +73,14 @@ created by the flow and never committed.
 
 ## Open items
 
-- Clock tree, routing, GDS, hand-off views and the full sign-off run.
-- Per-stage balance: in the placed run r03 the table-weight stage of the
-  normalizer is 190.5 ps faster than the slowest stage, 10 ps outside the
-  band; the report counts at routed sign-off, which has not been run.
+- Setup at SS (-58.5 ps in the score products), clock slew at TT, scan
+  enable slew and port buffers: the next closure round, judged on the
+  sign-off parasitics one corner at a time, then an ECO stage.
+- Clock skew (61.2 ps against 40): the tree builder puts the 79 clock gates
+  on their own subtree.
+- Hand-off views (LEF, Liberty at SS and FF, SPEF, SDC) and one whole
+  `make signoff` run from a clean checkout.
+- Per-stage balance: 2 of 14 stages outside the 180 ps band at routed SS.
 - Two mutants survive the bench because nothing at the ports can show them:
   the stream's memory read enable stuck at 1 while the stream is idle (the
   extra read's data are never used), and the reset of the accumulator's
