@@ -38,9 +38,18 @@ include flow/checks.mk
 # Continuous integration: function checks, flow through placement, early sign-off
 ci: model-test mutants place check-floorplan early
 
-# Full sign-off from a clean checkout
-signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+# Full sign-off from a clean checkout: the sign-off command, then the project's own checks.
+# Every step runs even when an earlier one fails, and the target fails if any did.
+OWN_CHECKS := check-floorplan stage-report clock-report vt-report scan-shift four-state
+
+signoff: gds
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/kingcup_clu || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check STAGE_ODB=$(FINAL_ODB) STAGE_SPEF=build/signoff/kingcup_clu/parasitics/SS.spef \
+	    || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/kingcup_clu build/signoff

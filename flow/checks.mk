@@ -6,7 +6,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_BUILD   ?= build/kingcup_clu
 PLACE_ODB    ?= $(FLOW_BUILD)/7_place.odb
 CHECKS_DIR   := build/scan_checks
-NETLIST      ?= build/kingcup_clu/final.v
+NETLIST      ?= $(FLOW_BUILD)/final.v
 NETLIST_DIR   = $(CHECKS_DIR)/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))
 
 .PHONY: place-netlist scan-shift four-state
