@@ -69,17 +69,18 @@ Sign-off results by check:
    * - pass
      - design, bench, coverage, mutants, gatesim (20 runs on the synthesized
        and final netlists), size, equiv, crossings, placement, macros, grid,
-       routing, power, ir, lvs, corners, parasitics, sdc, constrained,
-       exceptions
+       routing, power, ir, drc (747 s), lvs, corners, parasitics, sdc,
+       constrained, exceptions, and structure once the two zero bits were
+       listed (rerun on the same database)
    * - fail
      - slack (setup, func, SS), clocks (clock slew at TT, both modes),
        electrical (scan enable slew at FF on 6 pins, port buffers on
-       hit_valid and 7 scan outputs), structure (the two zero bits of the
+       hit_valid and 7 scan outputs), rtl (146 register next states in the
+       embedding products and sums, while all 138 outputs are proved equal
+       to the RTL), structure in the first run (the two zero bits of the
        assignment word, since listed with their reason)
    * - not applicable
      - antenna (the kit has no antenna rules), frozen
-   * - not finished when this record was written
-     - drc, rtl
 
 Own scripts on the final netlist: the scan shift simulation passed on all 8
 chains (903 and 904 flops, 0 of 968 bits wrong), the four-state Icarus runs

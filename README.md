@@ -16,8 +16,9 @@ hits enter on the west edge and results leave on the east edge.
 
 **Status: not signed off.** The design is routed and streamed to GDS (run
 r04). The sign-off command, run check group by check group on that database,
-passes every function, logic, layout and LVS check but fails setup at SS by
-58.5 ps, clock slew at TT and two electrical items. Every open item is listed
+passes every function, layout, DRC and LVS check and all logic checks but
+the register match against the RTL, and fails setup at SS by 58.5 ps, clock
+slew at TT and two electrical items. Every open item is listed
 in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -37,7 +38,8 @@ in `signoff/pending` with its figure.
 | Clock skew and insertion at SS | 40 ps, 300 ps | 61.2 ps, 199 ps (own report); sign-off skew 78 ps | r04, dc06bd2 |
 | Clock slew at TT | at most 60 ps | 109 ps on 20 pins | r04, dc06bd2 |
 | Static IR drop | 3% per rail | 1.26% at 46.7 mW on the workload | r04, dc06bd2 |
-| DRC, LVS | clean | router 0 violations; LVS passes; deck DRC see runs/ | r04, dc06bd2 |
+| DRC, LVS | clean | 0 router violations; deck DRC and LVS pass | r04, dc06bd2 |
+| RTL against the final netlist | proved | all 138 outputs proved equal; 146 embedding registers differ in the register match | r04, dc06bd2 |
 | Scan shift, four-state run | every chain flushes, no unknown control output | 8 chains pass; reset_mid and spacing pass in Icarus | r04, dc06bd2 |
 | Mutants (bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make mutants`, d06cb60 |
 | Coverage (bench) | 90% lines and branches | passes | `make mutants`, d06cb60 |
