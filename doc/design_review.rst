@@ -6,8 +6,7 @@ given only the customer's requirements and the plan: ordinary operation,
 limits and errors, and budgets. Every finding below was worked through a
 concrete case. The plan, and from it the specification, was changed for each
 accepted finding. The last column names the bench run (a ``+test=`` run of the
-top-level testbench) or the flow run that covers it. A run marked *open* has
-not been done yet and is listed in the project's pending items.
+top-level testbench) or the flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +108,8 @@ not been done yet and is listed in the project's pending items.
      - minor
      - Hold buffers are budgeted in the channels. The flow may clock the
        memories slightly early where their setup paths have room.
-     - hold at the fast corner after clock tree synthesis (open)
+     - hold at the fast corner after routing, run r04 (10,897 hold
+       buffers, hold slack +6.8 ps at FF in sign-off)
    * - 11
      - Output valids follow the registered reset, so one can be high in the
        first cycle with ``rst_n`` low.
