@@ -109,7 +109,7 @@ top-level testbench) or the flow run that covers it.
      - Hold buffers are budgeted in the channels. The flow may clock the
        memories slightly early where their setup paths have room.
      - hold at the fast corner after routing, run r04 (10,897 hold
-       buffers, hold slack +6.8 ps at FF in sign-off)
+       buffers after the clock tree, hold slack +6.8 ps at FF in sign-off)
    * - 11
      - Output valids follow the registered reset, so one can be high in the
        first cycle with ``rst_n`` low.
