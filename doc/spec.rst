@@ -121,11 +121,20 @@ The counted work takes 21 of the 28 cycles. The other seven are transport
 registers that carry data along the 220 um long axis, past the memories.
 Every multiply, reduction and normalization stage is sized to a similar
 amount of logic, so that the slowest and fastest differ by less than 180 ps
-at routed sign-off. Short stages are merged rather than left near empty: the
-normalizer sums all 16 table weights, looks up the reciprocal and compares
-with the threshold in one stage, since each of these alone was 280 to 550 ps
-shorter than a multiply stage in the first placement (run r03 has the
-figures).
+at routed sign-off. Short stages are merged rather than left near empty. The
+normalizer looks up the 16 table weights and adds them in groups of four in
+one stage, then adds the four group sums, looks up the reciprocal and
+compares with the threshold in the next, since each of these alone was 280
+to 550 ps shorter than a multiply stage in the first placement (run r03).
+The first routed run (r04) still found the table stage 242 ps faster than
+the score products, so the first level of the sum moved into it (run r05).
+
+The score products take the key operand in radix-4 Booth digits. The
+digits are formed from the key unit's register on the way into the key
+operand register, where there is time to spare, so the product stage holds
+only the partial-product select and the adder tree. The query byte, which
+arrives from the memory read register, is the multiplicand. The first
+routed run had this stage as the slowest, 58.5 ps short of the clock.
 
 Accumulation and streaming
 --------------------------

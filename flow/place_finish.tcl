@@ -27,8 +27,16 @@ proc logic_cells {} {
     return $count
 }
 
+# Port buffers
+# Every switching port gets a buffer of its own next to its pin, so the port
+# sees one known load and the logic behind it one known driver.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
 # Electrical repair
-repair_design
+# The slew margin covers the step from estimated to extracted parasitics on
+# the scan enable net, whose far pins ended 1 ps over the fast corner's limit
+# in the first routed run.
+repair_design -slew_margin 15 -cap_margin 10
 
 # Setup repair in LVT
 repair_timing -setup -skip_last_gasp

@@ -31,6 +31,15 @@ foreach define $::env(RTL_DEFINES) { lappend slang_args -D $define }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Arrays of registers
+# Each word of an unpacked register array is mapped to its own flops here.
+# Left to synth, memory_share packs the words of an array into a few wide
+# ones, and the flops come out named by the wide word (product[1][223]), so
+# the register names no longer match the RTL's.
+yosys proc -norom
+memory_collect
+memory_map
+
 # Generic synthesis
 # Flops are named inside their modules, before flattening, so each register
 # keeps its module's path (u_score.*) even where it drives an output port.

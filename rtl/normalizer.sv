@@ -1,8 +1,8 @@
 // Winner and confidence of the 16 slot scores. Stages 19 and 20 find the
 // largest score and the lowest slot that holds it, stage 21 turns each
-// distance to the maximum into a table weight, and stage 22 sums the weights,
-// looks up the confidence and compares it with the threshold. Stages 23 and
-// 24 carry the result east.
+// distance to the maximum into a table weight and sums the weights in groups
+// of four, and stage 22 adds the group sums, looks up the confidence and
+// compares it with the threshold. Stages 23 and 24 carry the result east.
 module normalizer
   import kingcup_tables_pkg::*;
 (
@@ -140,7 +140,7 @@ module normalizer
   endfunction
 
   logic       clk21;
-  logic [7:0] weight [0:15];
+  logic [9:0] weight_sum [0:3];
 
   clock_gate u_gate21 (
     .clk         (clk),
@@ -149,17 +149,20 @@ module normalizer
     .gated_clk   (clk21)
   );
 
+  // Each group of four weights is summed in the same stage, which is short
+  // enough with the table alone to leave a quarter of the cycle idle.
   always_ff @(posedge clk21) begin
-    for (int q = 0; q < 16; q++) begin
-      weight[q] <= exp_weight(maximum, score[q]);
+    for (int g = 0; g < 4; g++) begin
+      weight_sum[g] <= 10'(exp_weight(maximum, score[4*g])) + 10'(exp_weight(maximum, score[4*g+1])) +
+                       10'(exp_weight(maximum, score[4*g+2])) + 10'(exp_weight(maximum, score[4*g+3]));
     end
   end
 
   // total weight, confidence and threshold
-  // The sum of all 16 weights, the reciprocal table and the compare share one
-  // stage, because each alone is far shorter than a multiply stage. The
-  // winner register from stage 20 and the threshold from stage 19 still hold
-  // here, so neither is copied.
+  // The sum of the four group sums, the reciprocal table and the compare
+  // share one stage, because each alone is far shorter than a multiply stage.
+  // The winner register from stage 20 and the threshold from stage 19 still
+  // hold here, so neither is copied.
   logic        clk22;
   logic [11:0] total;
   logic [7:0]  confidence;
@@ -169,8 +172,8 @@ module normalizer
 
   always_comb begin
     total = '0;
-    for (int q = 0; q < 16; q++) begin
-      total = total + 12'(weight[q]);
+    for (int g = 0; g < 4; g++) begin
+      total = total + 12'(weight_sum[g]);
     end
   end
 

@@ -159,17 +159,50 @@ module score_array #(
     stage15_threshold <= threshold11;
   end
 
+
+  // Radix-4 Booth digits of a signed byte, three bits each (negate, one, two)
+  function automatic logic [11:0] booth_digits(input logic [7:0] value);
+    logic [8:0] bits;
+    logic [2:0] window;
+
+    bits = {value, 1'b0};
+    for (int d = 0; d < 4; d++) begin
+      window = bits[2*d +: 3];
+      booth_digits[3*d]     = window[2] & ~(window[1] & window[0]);
+      booth_digits[3*d + 1] = window[1] ^ window[0];
+      booth_digits[3*d + 2] = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
+    end
+  endfunction
+
+  // Product of a signed byte and a Booth-coded signed byte
+  function automatic logic signed [15:0] booth_product(input logic [11:0] digits, input logic [7:0] value);
+    logic [9:0]  magnitude;
+    logic [15:0] total;
+    logic [15:0] carries;
+
+    total = '0;
+    carries = '0;
+    for (int d = 0; d < 4; d++) begin
+      magnitude = digits[3*d + 2] ? {value[7], value, 1'b0} :
+                  digits[3*d + 1] ? {{2{value[7]}}, value} : 10'd0;
+      magnitude = magnitude ^ {10{digits[3*d]}};
+      total = total + (16'($signed(magnitude)) << (2*d));
+      carries[2*d] = digits[3*d];
+    end
+    return total + carries;
+  endfunction
+
   // query words and key operands
-  // The key operand register holds the dimensions used by the next products.
-  // It is the only register driving the multipliers' key inputs, and it is
-  // loaded straight from the key unit, whose halves hold through stages 15
-  // and 16.
+  // The key operand register holds the dimensions used by the next products,
+  // in Booth digits. It is the only register driving the multipliers' key
+  // inputs, and it is loaded from the key unit, whose halves hold through
+  // stages 15 and 16.
   logic                  read_clk;
   logic                  operand_clk;
   logic                  product_clk;
   logic                  sum_clk;
   logic [255:0]          query_word;
-  logic [8*KEY_DIMS-1:0] key_operand;
+  logic [12*KEY_DIMS-1:0] key_operand;
   logic signed [18:0]    sum [0:15];
 
   clock_gate u_gate_read (
@@ -203,7 +236,9 @@ module score_array #(
     );
 
     always_ff @(posedge operand_clk) begin
-      key_operand <= hit[13] ? stage12_key[31:0] : stage12_key[63:32];
+      for (int d = 0; d < 4; d++) begin
+        key_operand[12*d +: 12] <= booth_digits(hit[13] ? stage12_key[8*d +: 8] : stage12_key[32+8*d +: 8]);
+      end
     end
 
     // products
@@ -217,8 +252,8 @@ module score_array #(
     always_ff @(posedge product_clk) begin
       for (int q = 0; q < 16; q++) begin
         for (int r = 0; r < 2; r++) begin
-          product[4*q+r] <= $signed(key_operand[8*r +: 8]) * $signed(query_paired[16*q+8*r +: 8]);
-          product[4*q+2+r] <= $signed(key_operand[16+8*r +: 8]) * $signed(query_word[16*q+8*r +: 8]);
+          product[4*q+r] <= booth_product(key_operand[12*r +: 12], query_paired[16*q+8*r +: 8]);
+          product[4*q+2+r] <= booth_product(key_operand[12*(2+r) +: 12], query_word[16*q+8*r +: 8]);
         end
       end
     end
@@ -263,7 +298,7 @@ module score_array #(
     );
 
     always_ff @(posedge operand_clk) begin
-      key_operand <= stage12_key[16*pair +: 16];
+      key_operand <= {booth_digits(stage12_key[16*pair + 8 +: 8]), booth_digits(stage12_key[16*pair +: 8])};
     end
 
     // products
@@ -277,7 +312,7 @@ module score_array #(
     always_ff @(posedge product_clk) begin
       for (int q = 0; q < 16; q++) begin
         for (int r = 0; r < 2; r++) begin
-          product[2*q+r] <= $signed(key_operand[8*r +: 8]) * $signed(query_word[16*q+8*r +: 8]);
+          product[2*q+r] <= booth_product(key_operand[12*r +: 12], query_word[16*q+8*r +: 8]);
         end
       end
     end
