@@ -34,13 +34,14 @@ early: build/kingcup_clu/7_place.odb
 include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
+include flow/fanout.mk
 
 # Continuous integration: function checks, flow through placement, early sign-off
 ci: model-test mutants place check-floorplan early
 
 # Full sign-off from a clean checkout: the sign-off command, then the project's own checks.
 # Every step runs even when an earlier one fails, and the target fails if any did.
-OWN_CHECKS := check-floorplan stage-report clock-report vt-report scan-shift four-state
+OWN_CHECKS := check-floorplan stage-report clock-report vt-report fanout-report scan-en-timing scan-shift four-state
 
 signoff: gds
 	status=0; \
@@ -49,6 +50,8 @@ signoff: gds
 	  $(MAKE) --no-print-directory $$check STAGE_ODB=$(FINAL_ODB) STAGE_SPEF=build/signoff/kingcup_clu/parasitics/SS.spef \
 	    || { echo "own check $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory views || { echo "hand-off views failed"; status=1; }; \
+	$(MAKE) --no-print-directory layout-picture || { echo "layout picture failed"; status=1; }; \
 	exit $$status
 
 clean:

@@ -51,7 +51,8 @@
       "+test=reset_mid",
       "+test=reset_random",
       "+test=saturation",
-      "+test=random"
+      "+test=random",
+      "+test=frame_ends"
     ]
   },
   "spec": "doc/spec.rst",

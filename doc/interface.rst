@@ -117,9 +117,18 @@ The hit index counts the accepted hits of an event from 0 in arrival order. It
 is 7 bits wide and wraps at 128, which a link that keeps to 504-cycle events
 never reaches (126 hits at most).
 
-Event ends are meant to be at least 504 cycles apart. An event end that comes
-while the previous event's clusters are still being streamed cuts that stream
-(see "Cluster stream").
+Each event occupies a frame of 504 cycles, that is 126 slots of 4 cycles, and
+its end word always takes the frame's last slot. The end word is a type 1 hit
+when the frame has a hit in that slot, and a type 3 word otherwise. A hit in
+an earlier slot is type 0, even when it is the last hit of a short event.
+Event ends are then at least 504 cycles apart, and no stream is ever cut. For example, an event with a
+single hit in the first slot of its frame sends that hit as type 0 and a
+type 3 word 500 cycles later.
+
+A sender that marks an earlier hit as type 1 ends the event early, and the
+next event end can then come while the previous event's clusters are still
+being streamed. That end cuts the stream (see "Cluster stream"), so clusters
+are lost and the link-error flag is set.
 
 Configuration
 -------------
@@ -345,3 +354,12 @@ during layout. In functional mode ``scan_out`` carries no information: the
 netlist drives it from the last flip-flop of each chain, which is a register
 with a reset, so it is never unknown after reset. ``scan_en`` also enables every clock gate. Scan has no function
 in functional mode, where ``scan_en`` must be low.
+
+``scan_en`` is not timed by either sign-off mode, since each holds it
+constant. It may change only within 1 ns of a falling edge of the 10 ns shift
+clock at the ``clk`` pin, so it settles at every scan enable and clock gate
+well between two rising edges. The project's own scan enable timing check
+times this window without case analysis on the routed design at the slow
+and fast corners. A change right after a rising edge would reach the
+flip-flops near the pin before the clock edge does, and they would capture
+the wrong input.

@@ -330,10 +330,15 @@ measures the latency and the hit interval itself.
      - output shifts rewritten just after an event end
    * - ``reset_mid``
      - reset in mid-traffic, a word in the first cycle after reset, hits
-       before and after the region registers are reloaded
+       before and after the region registers are reloaded, resets inside
+       and exactly at the end of the 24 cycles after a lane 7 word
    * - ``reset_random``
      - resets of minimum length at random points of random traffic
    * - ``saturation``
      - every rounding and saturation bound, ties and extreme sums
    * - ``random``
      - long random mixed traffic
+   * - ``frame_ends``
+     - a full event of 126 clusters and a one-hit event that keep to the
+       frame rule (no cluster lost), then the same pair with the one hit
+       marked type 1 (the stream is cut)

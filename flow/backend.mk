@@ -3,6 +3,7 @@
 export CTS_ODB   := $(FLOW_BUILD)/8_cts.odb
 export GRT_ODB   := $(FLOW_BUILD)/9_grt.odb
 export ROUTE_ODB := $(FLOW_BUILD)/10_route.odb
+export ECO_ODB   := $(FLOW_BUILD)/11_eco.odb
 export FINAL_ODB := $(FLOW_BUILD)/final.odb
 export FINAL_DEF := $(FLOW_BUILD)/final.def
 export FINAL_V   := $(FLOW_BUILD)/final.v
@@ -16,6 +17,8 @@ export GRT_LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 export GRT_HOLD_BUFFER_PERCENT ?= 40
 export ROUTE_THREADS         ?= 8
 export ROUTE_ITERATIONS      ?= 64
+export ECO_SETUP_MARGIN_PS   ?= 5
+export ECO_HOLD_MARGIN_PS    ?= 5
 export FILL_CELLS            ?= $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export CLOCK_SKEW_LIMIT_PS      ?= 40
 export CLOCK_INSERTION_LIMIT_PS ?= 300
@@ -23,11 +26,12 @@ CELL_GDS  := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 CLOCK_REPORT_ODB ?= $(FINAL_ODB)
 VT_REPORT_ODB    ?= $(FINAL_ODB)
 
-.PHONY: cts grt route final gds clock-report vt-report
+.PHONY: cts grt route eco final gds clock-report vt-report
 
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
+eco: $(ECO_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
@@ -43,11 +47,15 @@ $(GRT_ODB): $(CTS_ODB) $(FLOW_DIR)/global_route.tcl $(OR_COMMON) $(FLOW_SDC_FILE
 $(ROUTE_ODB): $(GRT_ODB) $(FLOW_DIR)/detailed_route.tcl $(OR_COMMON) $(FLOW_SDC_FILES)
 	$(call run_openroad,detailed_route)
 
-# 11. Fill and final views
-$(FINAL_ODB): $(ROUTE_ODB) $(FLOW_DIR)/finish.tcl $(OR_COMMON) $(FLOW_SDC_FILES)
+# 11. Timing ECO on extracted parasitics
+$(ECO_ODB): $(ROUTE_ODB) $(FLOW_DIR)/eco.tcl $(OR_COMMON) $(FLOW_SDC_FILES)
+	$(call run_openroad,eco)
+
+# 12. Fill and final views
+$(FINAL_ODB): $(ECO_ODB) $(FLOW_DIR)/finish.tcl $(OR_COMMON) $(FLOW_SDC_FILES)
 	$(call run_openroad,finish)
 
-# 12. GDS
+# 13. GDS
 $(FINAL_GDS): $(FINAL_ODB) $(FLOW_DIR)/stream_gds.py
 	/usr/bin/time -f 'stream_gds: %e s' -a -o $(FLOW_LOGS)/runtime.txt \
 	  klayout -b -r $(FLOW_DIR)/stream_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -rd top=$(TOP) \
@@ -71,3 +79,34 @@ vt-report: $(VT_REPORT_ODB) $(FLOW_DIR)/vt_report.tcl
 	mkdir -p $(FLOW_LOGS)
 	REPORT_ODB=$(VT_REPORT_ODB) $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/vt_report.tcl 2>&1 | tee $(FLOW_LOGS)/vt_report.log; \
 	  test $${PIPESTATUS[0]} -eq 0
+
+# Hand-off views: abstract LEF, a timing model per corner from the sign-off
+# parasitics and the constraints as read at that corner, each corner in a
+# session of its own, with the netlist, SPEF and GDS beside them
+VIEWS_DIR     := $(FLOW_BUILD)/views
+VIEW_SPEF_DIR ?= build/signoff/kingcup_clu/parasitics
+export VIEWS_DIR
+
+.PHONY: views
+views: $(FINAL_ODB) $(FINAL_GDS) $(FLOW_DIR)/views.tcl
+	mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
+	VIEW=LEF $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/views.tcl > $(FLOW_LOGS)/views_LEF.log 2>&1 || \
+	  { cat $(FLOW_LOGS)/views_LEF.log; exit 1; }
+	for corner in SS TT FF; do \
+	  test -s $(VIEW_SPEF_DIR)/$$corner.spef || { echo "views: no $(VIEW_SPEF_DIR)/$$corner.spef"; exit 1; }; \
+	  VIEW=$$corner VIEW_SPEF=$(VIEW_SPEF_DIR)/$$corner.spef $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/views.tcl \
+	    > $(FLOW_LOGS)/views_$$corner.log 2>&1 || { cat $(FLOW_LOGS)/views_$$corner.log; exit 1; }; \
+	  test -s $(VIEWS_DIR)/$(TOP)_$$corner.lib || { echo "views: no $(TOP)_$$corner.lib"; exit 1; }; \
+	  cp $(VIEW_SPEF_DIR)/$$corner.spef $(VIEWS_DIR)/$(TOP)_$$corner.spef; \
+	done
+	cp $(FINAL_V) $(VIEWS_DIR)/$(TOP).v
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
+	ls -l $(VIEWS_DIR)
+
+# Picture of the routed block
+.PHONY: layout-picture
+layout-picture: $(FINAL_ODB) $(FLOW_DIR)/render_layout.py
+	mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	klayout -b -r $(FLOW_DIR)/render_layout.py -rd mode=routed -rd def_file=$(FINAL_DEF) -rd png_file=$(FLOW_REPORTS)/routed.png \
+	  -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
+	  > $(FLOW_LOGS)/render_routed.log 2>&1 || { cat $(FLOW_LOGS)/render_routed.log; exit 1; }

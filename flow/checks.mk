@@ -26,3 +26,27 @@ scan-shift: $(NETLIST) flow/scan_shift.py tb/scan_shift_tb.sv
 
 four-state: $(NETLIST) flow/four_state.py flow/scan_shift.py
 	$(PYTHON) flow/four_state.py --netlist $(NETLIST) --build $(NETLIST_DIR) --platform $(PLATFORM_DIR)
+
+# scan_en against the shift clock at both corners, one session each
+# An empty SCAN_EN_SPEF_DIR estimates parasitics from placement.
+SCAN_EN_ODB      ?= $(FINAL_ODB)
+SCAN_EN_SPEF_DIR ?= build/signoff/kingcup_clu/parasitics
+SCAN_EN_LOGS     ?= $(FLOW_LOGS)
+.PHONY: scan-en-timing
+scan-en-timing: $(SCAN_EN_ODB) flow/scan_en_timing.tcl
+	mkdir -p $(SCAN_EN_LOGS)
+	status=0; \
+	for corner in SS FF; do \
+	  log=$(SCAN_EN_LOGS)/scan_en_timing_$$corner.log; \
+	  spef=; \
+	  if [ -n "$(SCAN_EN_SPEF_DIR)" ]; then \
+	    spef=$(SCAN_EN_SPEF_DIR)/$$corner.spef; \
+	    if [ ! -s $$spef ]; then echo "scan_en timing at $$corner: $$spef missing" | tee $$log; status=1; continue; fi; \
+	  else \
+	    echo "scan_en timing at $$corner: SCAN_EN_SPEF_DIR is empty, parasitics are estimated from placement"; \
+	  fi; \
+	  CORNER=$$corner REPORT_ODB=$(SCAN_EN_ODB) SPEF=$$spef SCAN_EN_EDGE=$(SCAN_EN_EDGE) $(OPENROAD) -no_init -no_splash -exit flow/scan_en_timing.tcl \
+	    > $$log 2>&1 || { echo "scan_en timing at $$corner failed, see $$log"; status=1; }; \
+	  grep -v '^\[INFO ODB' $$log; \
+	done; \
+	exit $$status

@@ -1,11 +1,14 @@
 # Register cloning in the score array and the normalizer.
 #
 # Every register of u_score and u_normalizer whose output reaches more than
-# CLONE_FANOUT sinks is copied until each copy drives at most that many. The
-# sinks are split by position, cutting the longer side of their bounding box
-# at the median, and every group but the one nearest the register gets a clone
-# placed at its centre. A clone shares D, CLK, SE and SI with its register,
-# so it holds the same value in both modes and stays out of the chain.
+# CLONE_FANOUT sinks is copied until each copy drives at most that many. Sinks
+# are counted through buffers and inverters, and each keeps the parity of the
+# inversions on its way. The sinks are split by position, cutting the longer
+# side of their bounding box at the median, and every group but the one
+# nearest the register gets a clone placed at its centre. Each driver takes the
+# even sinks of its group on QN and the odd ones through an inverter of its
+# own. A clone shares D, CLK, SE and SI with its register, so it holds the
+# same value in both modes and stays out of the chain.
 source [file join [file dirname [info script]] common.tcl]
 
 load_checkpoint $::env(GPL_ODB)
@@ -17,18 +20,76 @@ set block [ord::get_db_block]
 set limit $::env(CLONE_FANOUT)
 set pattern {(^|[./])u_(score|normalizer)[./]}
 
-proc sinks {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend found $iterm }
+# Buffers and inverters by their Liberty function
+set cell_kinds [dict create]
+proc cell_kind {master} {
+    global cell_kinds
+    set name [$master getName]
+    if {![dict exists $cell_kinds $name]} {
+        set cell [lindex [get_lib_cells -quiet */$name] 0]
+        if {$cell eq ""} { error "fanout: no Liberty cell for $name" }
+        dict set cell_kinds $name [expr {[$cell is_buffer] ? "buffer" : ([$cell is_inverter] ? "inverter" : "logic")}]
     }
-    return $found
+    return [dict get $cell_kinds $name]
 }
 
-proc position {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+# Sinks behind a driver
+# Every sink is listed with the parity of the inversions on its way. A buffer
+# or inverter on a net with a second driver, or marked do-not-touch, is not
+# looked through and counts as a sink.
+proc fanout_tree {net} {
+    set sinks {}
+    set cells {}
+    set queue [list $net 0]
+    while {[llength $queue]} {
+        set queue [lassign $queue net parity]
+        set drivers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { incr drivers }
+        }
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} { incr drivers } else { lappend sinks [list port $port $parity] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set kind [cell_kind [$inst getMaster]]
+            if {$kind eq "logic" || $drivers != 1 || [$inst isDoNotTouch]} {
+                lappend sinks [list pin $iterm $parity]
+                continue
+            }
+            lappend cells $inst
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                    lappend queue [$pin getNet] [expr {$kind eq "inverter" ? !$parity : $parity}]
+                }
+            }
+        }
+    }
+    return [list $sinks $cells]
+}
+
+proc sink_name {sink} {
+    lassign $sink kind object
+    if {$kind eq "port"} { return [$object getName] }
+    return "[[$object getInst] getName]/[[$object getMTerm] getName]"
+}
+
+proc position {sink} {
+    lassign $sink kind object
+    if {$kind eq "port"} {
+        set box [[lindex [$object getBPins] 0] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    lassign [$object getAvgXY] found x y
+    if {!$found} { lassign [[$object getInst] getLocation] x y }
     return [list $x $y]
+}
+
+proc move_sink {sink net} {
+    set object [lindex $sink 1]
+    $object disconnect
+    $object connect $net
 }
 
 proc inst_center {inst} {
@@ -36,74 +97,55 @@ proc inst_center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc worst_slack {iterms} {
+proc worst_slack {sinks} {
     set worst ""
-    foreach iterm $iterms {
-        set slack [get_property [get_pins [pin_name $iterm]] slack_max]
+    foreach sink $sinks {
+        if {[lindex $sink 0] ne "pin"} continue
+        set slack [get_property [get_pins [sink_name $sink]] slack_max]
         if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
     }
     return $worst
 }
 
-proc centroid {iterms} {
+proc centroid {sinks} {
     set sum_x 0
     set sum_y 0
-    foreach iterm $iterms {
-        lassign [position $iterm] x y
+    foreach sink $sinks {
+        lassign [position $sink] x y
         incr sum_x $x
         incr sum_y $y
     }
-    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+    return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+proc place_at {inst point} {
+    lassign $point x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+proc free_name {block base} {
+    set name $base
+    for {set index 2} {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {incr index} {
+        set name $base$index
+    }
+    return $name
 }
 
 # Recursive bisection by position
-proc split_sinks {iterms limit} {
-    if {[llength $iterms] <= $limit} { return [list $iterms] }
-    set xs [lmap iterm $iterms {lindex [position $iterm] 0}]
-    set ys [lmap iterm $iterms {lindex [position $iterm] 1}]
+proc split_sinks {sinks limit} {
+    if {[llength $sinks] <= $limit} { return [list $sinks] }
+    set xs [lmap sink $sinks {lindex [position $sink] 0}]
+    set ys [lmap sink $sinks {lindex [position $sink] 1}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set keyed [lmap iterm $iterms {list [lindex [position $iterm] $axis] [pin_name $iterm] $iterm}]
+    set keyed [lmap sink $sinks {list [lindex [position $sink] $axis] [sink_name $sink] $sink}]
     set sorted [lmap entry [lsort -index 0 -integer [lsort -index 1 $keyed]] {lindex $entry 2}]
-    set groups [expr {([llength $iterms] + $limit - 1) / $limit}]
-    set cut [expr {(($groups + 1) / 2) * [llength $iterms] / $groups}]
+    set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
+    set cut [expr {(($groups + 1) / 2) * [llength $sinks] / $groups}]
     return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
                    [split_sinks [lrange $sorted $cut end] $limit]]
-}
-
-# Buffers behind a register
-# Timing-driven placement may have buffered a wide net already. Those
-# buffers are taken out here, so the count is of real sinks. remove_buffers
-# is not used because it strips every buffer of the design when a name does
-# not resolve.
-proc bypass_buffers {block net} {
-    set again 1
-    while {$again} {
-        set again 0
-        foreach iterm [sinks $net] {
-            set buffer [$iterm getInst]
-            if {![string match BUF* [[$buffer getMaster] getName]]} continue
-            set output [[$buffer findITerm Y] getNet]
-            $buffer setPlacementStatus NONE
-            odb::dbInst_destroy $buffer
-            if {$output ne "NULL"} {
-                foreach load [$output getITerms] {
-                    $load disconnect
-                    $load connect $net
-                }
-                foreach port [$output getBTerms] {
-                    $port disconnect
-                    $port connect $net
-                }
-                odb::dbNet_destroy $output
-            }
-            set again 1
-        }
-    }
 }
 
 # Registers over the limit
@@ -114,11 +156,28 @@ proc over_limit {block pattern limit} {
         if {![regexp $pattern [$inst getName]]} continue
         set net [[$inst findITerm QN] getNet]
         if {$net eq "NULL"} continue
-        bypass_buffers $block $net
-        if {[llength [sinks $net]] + [llength [$net getBTerms]] > $limit} { lappend found $inst }
+        if {[llength [lindex [fanout_tree $net] 0]] > $limit} { lappend found $inst }
     }
     return $found
 }
+
+# Sinks of every register with their parity, a clone standing for its register
+proc sink_map {block} {
+    set map [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} continue
+        set register [regsub {_clone\d+$} [$inst getName] ""]
+        foreach sink [lindex [fanout_tree $net] 0] {
+            set name [sink_name $sink]
+            if {[dict exists $map $name]} { error "clone: sink $name is reached from two registers" }
+            dict set map $name [list $register [lindex $sink 2]]
+        }
+    }
+    return $map
+}
+set sinks_before [sink_map $block]
 
 # Passes
 # A clone adds an SI load to its register's chain predecessor, which can push
@@ -136,8 +195,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     # Groups and slack before
     set plans {}
     foreach inst $candidates {
-        set net [[$inst findITerm QN] getNet]
-        set groups [split_sinks [sinks $net] [expr {$limit - [llength [$net getBTerms]]}]]
+        lassign [fanout_tree [[$inst findITerm QN] getNet]] sinks cells
+        set groups [split_sinks $sinks $limit]
 
         # The register keeps its chain successor, else the nearest group.
         # SI pins of the successor's own clones may move to a clone, which
@@ -145,9 +204,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         set kept -1
         set index 0
         foreach group $groups {
-            foreach iterm $group {
-                if {[[$iterm getMTerm] getName] eq "SI" &&
-                    ![regexp {_clone\d+$} [[$iterm getInst] getName]]} { set kept $index }
+            foreach sink $group {
+                if {[regexp {/SI$} [sink_name $sink]] &&
+                    ![regexp {_clone\d+$} [[[lindex $sink 1] getInst] getName]]} { set kept $index }
             }
             incr index
         }
@@ -165,46 +224,114 @@ for {set pass 1} {$pass <= 4} {incr pass} {
                 incr index
             }
         }
+
+        # New inverters take the master of the one nearest the register.
+        set inverter ""
+        foreach cell $cells {
+            if {[cell_kind [$cell getMaster]] eq "inverter"} {
+                set inverter [$cell getMaster]
+                break
+            }
+        }
         set slacks [lmap group $groups {worst_slack $group}]
-        lappend plans [list $inst $groups $kept $slacks]
+        lappend plans [list $inst $groups $kept $slacks [lmap cell $cells {$cell getName}] $inverter]
     }
 
     # Cloning
     foreach plan $plans {
-        lassign $plan inst groups kept slacks
+        lassign $plan inst groups kept slacks old_cells inverter
         set name [$inst getName]
         if {$name ni $registers} { lappend registers $name }
         set index 0
         foreach group $groups slack $slacks {
             if {$index == $kept} {
-                lappend report_rows [list $pass $name $name $group $slack]
+                set driver $inst
+                set output [[$inst findITerm QN] getNet]
             } else {
                 dict incr clone_count $name
                 set suffix "_clone[dict get $clone_count $name]"
-                set clone [odb::dbInst_create $block [$inst getMaster] "$name$suffix"]
+                set driver [odb::dbInst_create $block [$inst getMaster] "$name$suffix"]
                 foreach pin {D CLK SE SI} {
                     set input [[$inst findITerm $pin] getNet]
-                    if {$input ne "NULL"} { [$clone findITerm $pin] connect $input }
+                    if {$input ne "NULL"} { [$driver findITerm $pin] connect $input }
                 }
                 set output [odb::dbNet_create $block "$name${suffix}_qn"]
-                [$clone findITerm QN] connect $output
-                foreach iterm $group {
-                    $iterm disconnect
-                    $iterm connect $output
+                [$driver findITerm QN] connect $output
+                place_at $driver [centroid $group]
+            }
+            lappend report_rows [list $pass $name [$driver getName] $group $slack]
+
+            # Even sinks on QN, odd ones behind the new inverter
+            set inverted {}
+            foreach sink $group {
+                if {[lindex $sink 2]} {
+                    lappend inverted $sink
+                } else {
+                    move_sink $sink $output
                 }
-                set width [[$clone getMaster] getWidth]
-                set height [[$clone getMaster] getHeight]
-                lassign [centroid $group] x y
-                $clone setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
-                $clone setPlacementStatus PLACED
-                lappend report_rows [list $pass $name [$clone getName] $group $slack]
+            }
+            if {[llength $inverted]} {
+                set cell [odb::dbInst_create $block $inverter [free_name $block "[$driver getName]_inv"]]
+                set inverted_net [odb::dbNet_create $block [free_name $block "[$driver getName]_q"]]
+                foreach pin [$cell getITerms] {
+                    if {[$pin isInputSignal]} { $pin connect $output }
+                    if {[$pin isOutputSignal]} { $pin connect $inverted_net }
+                }
+                foreach sink $inverted { move_sink $sink $inverted_net }
+                place_at $cell [centroid $inverted]
             }
             incr index
+        }
+
+        # Old buffers and inverters left without loads, from the far end
+        foreach cell_name [lreverse $old_cells] {
+            set cell [$block findInst $cell_name]
+            if {$cell eq "NULL"} continue
+            set outputs {}
+            set loaded 0
+            foreach pin [$cell getITerms] {
+                if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+                set net [$pin getNet]
+                lappend outputs $net
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal]} { set loaded 1 }
+                }
+                if {[llength [$net getBTerms]]} { set loaded 1 }
+            }
+            if {$loaded} continue
+            $cell setPlacementStatus NONE
+            odb::dbInst_destroy $cell
+            foreach net $outputs { odb::dbNet_destroy $net }
         }
     }
 }
 connect_supplies
 check_supply_pins
+
+# Sink polarity
+# Every sink must still hang off its register or one of its clones, with the
+# same parity of inversions. New sinks may only be pins of clones, and they
+# must match the same pin of their register.
+set sinks_after [sink_map $block]
+set changed {}
+dict for {name entry} $sinks_before {
+    if {![dict exists $sinks_after $name]} {
+        lappend changed "$name lost"
+    } elseif {[dict get $sinks_after $name] ne $entry} {
+        lappend changed "$name from [dict get $sinks_after $name], was $entry"
+    }
+}
+dict for {name entry} $sinks_after {
+    if {[dict exists $sinks_before $name]} continue
+    set original [regsub {_clone\d+(/[^/]+)$} $name {\1}]
+    if {$original eq $name || ![dict exists $sinks_after $original] || [dict get $sinks_after $original] ne $entry} {
+        lappend changed "$name added as $entry"
+    }
+}
+if {[llength $changed]} {
+    error "clone: [llength $changed] sinks changed register or polarity, first [lrange $changed 0 4]"
+}
+puts "clone: [dict size $sinks_after] register sinks keep their polarity"
 
 # Slack after and the report
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 # Fill, final checks and the final views
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint $::env(ROUTE_ODB)
+load_checkpoint $::env(ECO_ODB)
 
 # Fill
 # No decap cells: placed after routing, their metal can break spacing to the

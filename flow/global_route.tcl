@@ -41,6 +41,13 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
+# Setup repair on global-route parasitics
+# The first routed run lost 26 ps of setup from the tree to global route, so
+# the paths are repaired again before hold buffers take the space.
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_timing -setup -skip_last_gasp
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+
 # Hold repair on global-route parasitics
 # The tree's hold repair stops with misses left (RSZ-0064) after about
 # 10,700 buffers, close to repair_timing's default cap of 20% new

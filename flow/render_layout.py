@@ -10,6 +10,7 @@ config.produce_placement_blockages = True
 config.placement_blockage_layer = "PLACEMENT_BLK"
 config.produce_regions = False
 config.produce_via_geometry = False
+config.produce_routing = True
 config.macro_resolution_mode = 1
 
 view = pya.LayoutView()
@@ -20,7 +21,10 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 
-# Cell outlines, blockages and pins; supply and wiring hidden
+# Placed: cell outlines, blockages and pins. Routed: signal wiring by layer
+# over hollow cell outlines, so fill cells do not hide the wires.
+routed = globals().get("mode", "placed") == "routed"
+wire_colors = {"M2": 0x4060E0, "M3": 0x20A040, "M4": 0xE04040, "M5": 0xD0A000, "M6": 0x9040C0, "M7": 0x20A0C0}
 view.clear_layers()
 layout = view.cellview(0).layout()
 for layer_index in layout.layer_indexes():
@@ -28,7 +32,17 @@ for layer_index in layout.layer_indexes():
     node = pya.LayerPropertiesNode()
     node.source = f"{info.layer}/{info.datatype}@1"
     node.name = info.name
-    if info.name == "OUTLINE":
+    if routed:
+        if info.name in wire_colors:
+            node.frame_color = wire_colors[info.name]
+            node.fill_color = wire_colors[info.name]
+            node.dither_pattern = 0
+        elif info.name == "OUTLINE":
+            node.frame_color = 0xB0B0B0
+            node.dither_pattern = 1
+        else:
+            node.visible = False
+    elif info.name == "OUTLINE":
         node.frame_color = 0x6080C0
         node.fill_color = 0x6080C0
         node.dither_pattern = 1

@@ -17,10 +17,11 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_OUTPUT = os.path.join(REPO, "tests", "cases")
 MAX_CYCLES = 12000
 TAIL = 40
+FRAME = 504
 SLOT_RESULT_MASK = (0xFFF << 32) | (1 << 59)
 
 RUNS = ["workload", "config_order", "spacing", "short_events", "back_to_back",
-        "shift_swap", "reset_mid", "reset_random", "saturation", "random"]
+        "shift_swap", "reset_mid", "reset_random", "saturation", "random", "frame_ends"]
 
 
 class GeneratorError(Exception):
@@ -94,6 +95,7 @@ class Scenario:
         self.regs = [decode_region(0) for _ in range(REGIONS)]
         self.differences = []
         self.mutations = []
+        self.expectations = []
         self.goals = []
 
     # Link words
@@ -237,6 +239,10 @@ class Scenario:
         which shows that the case can catch the behaviour the edit imitates."""
         self.mutations.append((description, edits, asg_cycles, clu_cycles, mask))
 
+    def expect(self, description, holds):
+        """holds(asg, clu) gets the model's words by cycle and must be true."""
+        self.expectations.append((description, holds))
+
     # Result
 
     def stimulus(self):
@@ -288,6 +294,10 @@ def finish(scenario):
         changed |= any(clu_at.get(c) != other_clu.get(c) for c in clu_cycles)
         if not changed:
             raise GeneratorError(f"{scenario.name}: edit '{description}' changes nothing")
+
+    for description, holds in scenario.expectations:
+        if not holds(asg_at, clu_at):
+            raise GeneratorError(f"{scenario.name}: the model breaks the expectation '{description}'")
 
     missing = [goal for goal in scenario.goals if not coverage[goal]]
     if missing:
@@ -659,6 +669,83 @@ def build_back_to_back(s):
     s.goals = ["stream_cut", "stream_cut_exact_fit", "stream_full_tight", "stream_empty"]
 
 
+def stream_words(clu, end):
+    """(cluster, empty, last) of each word of the stream of the event that ended in cycle end."""
+    words = []
+    cycle = end + 36
+    while cycle in clu:
+        data = clu[cycle]
+        words.append((field(data, 0, 8), field(data, 70, 1), field(data, 71, 1)))
+        if words[-1][2]:
+            break
+        cycle += 1
+    return words
+
+
+def build_frame_ends(s):
+    rng = s.rng
+    s.load_random_regions(range(REGIONS), under_fraction=0.0)
+    targets = distinct_hits(s, range(REGIONS))
+
+    # Reload the region with the fewest reachable slots until 126 clusters can be hit
+    for _ in range(8):
+        if len(targets) >= 126:
+            break
+        counts = [sum(1 for cluster, _, _ in targets if cluster // SLOTS == r) for r in range(REGIONS)]
+        region = counts.index(min(counts))
+        s.load_random_regions([region], under_fraction=0.0)
+        targets = [t for t in targets if t[1] != region] + distinct_hits(s, [region])
+    if len(targets) < 126:
+        raise GeneratorError(f"frame_ends: only {len(targets)} clusters reachable")
+    s.idle(60)
+
+    def full_frame():
+        chosen = rng.sample(targets, 126)
+        for n, (_, region, f) in enumerate(chosen):
+            end = s.hit(region, f, last=n == 125)
+        return end, sorted(cluster for cluster, _, _ in chosen)
+
+    def expect_stream(description, end, words):
+        s.expect(description, lambda asg, clu: stream_words(clu, end) == words)
+
+    # A full frame ended by its last hit, then a one-hit event whose type 3
+    # end takes the last slot of the next frame, so the ends are 504 apart
+    full_end, clusters = full_frame()
+    single_cluster, region, f = rng.choice(targets)
+    single = s.hit(region, f)
+    s.idle(FRAME - 8)
+    single_end = s.end()
+    expect_stream("the full event streams all 126 clusters", full_end,
+                  [(cluster, 0, int(n == 125)) for n, cluster in enumerate(clusters)])
+    expect_stream("the one-hit event streams its cluster", single_end, [(single_cluster, 0, 1)])
+    s.sensitive("the one-hit event ends at its hit",
+                {single: s.words[single][:2] + (LAST_HIT, s.words[single][3]), single_end: None},
+                [], range(full_end + 36, full_end + 36 + 126))
+
+    # The same pair with the hit of the second frame marked as its end, so
+    # the ends are 4 cycles apart and the full event's stream is cut
+    cut_end, clusters = full_frame()
+    early_cluster, region, f = rng.choice(targets)
+    early_end = s.hit(region, f, last=True)
+    closing = cut_end + 35 + (early_end - cut_end)
+    expect_stream("the cut stream sends three clusters and a closing word", cut_end,
+                  [(cluster, 0, 0) for cluster in clusters[:3]] + [(0, 1, 1)])
+    expect_stream("the early end streams its cluster", early_end, [(early_cluster, 0, 1)])
+
+    # The next frame follows the rule again and shows the flag from the cycle
+    # after the closing word
+    after = [s.hit(region, f) for _, region, f in rng.sample(targets, 6)]
+    s.cycle = early_end + FRAME
+    s.end()
+    clean = [c for c, word in s.words.items() if word[2] in (HIT, LAST_HIT) and c + 28 <= closing]
+    s.expect(f"the {len(clean)} assignment words up to the closing word have the flag clear",
+             lambda asg, clu: all(c + 28 in asg and not field(asg[c + 28], 61, 1) for c in clean))
+    s.expect("the flag shows from the cycle after the closing word",
+             lambda asg, clu: [field(asg[c + 28], 61, 1) for c in after] == [0, 1, 1, 1, 1, 1])
+    s.idle(60)
+    s.goals = ["stream_full", "stream_cut"]
+
+
 def build_shift_swap(s):
     rng = s.rng
     regions = range(4)
@@ -851,6 +938,34 @@ def build_reset_mid(s):
         s.hit(region, f)
     s.hit(rng.choice(regions), last=True)
     s.idle(60)
+
+    # A query word and then a weight word as the last word of a configuration,
+    # each followed by a reset exactly 24 cycles after its lane 7. The hits
+    # after the reload must see the new word.
+    for target, name in ((QUERY, "query"), (WEIGHT, "weight")):
+        region = rng.choice(regions)
+        address = 4 * region + rng.randrange(4)
+        memory = s.query_words if target == QUERY else s.weight_words
+        old = memory[address]
+        weight_words, query_words = random_contents(rng)
+        new = (query_words if target == QUERY else weight_words)[address % 4]
+        s.write_memory(target, address, new)
+        lane7 = s.cycle - 4
+        s.cycle = lane7 + 24
+        s.reset()
+        reload()
+        change = {"queries" if target == QUERY else "weights": {address: old}}
+        checked = []
+        for _ in range(4):
+            f = s.contrasting_features(region, **change)
+            if f is None:
+                raise GeneratorError(f"reset_mid: no hit shows the {name} word {address}")
+            checked.append(s.hit(region, f))
+            s.hit(rng.choice(regions))
+        s.hit(region, last=True)
+        s.sensitive(f"the {name} word written 24 cycles before the reset is lost",
+                    {lane7: retarget(s.words[lane7], NO_TARGET)}, [c + 28 for c in checked])
+        s.idle(60)
     s.goals = ["reset_mid_collection", "reset_mid_event", "reset_discards_cluster_words",
                "reset_discards_assignment_words", "reset_after_recent_lane7",
                "word_during_reset", "lane7_incomplete"]

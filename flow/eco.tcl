@@ -1,0 +1,164 @@
+# Timing ECO on the routed database, judged on extracted parasitics
+source [file join [file dirname [info script]] common.tcl]
+
+# Fast corner
+foreach vt {LVT SLVT} {
+    foreach family {AO_%s_FF_nldm_211120 INVBUF_%s_FF_nldm_220122 OA_%s_FF_nldm_211120
+                    SIMPLE_%s_FF_nldm_211120 SEQ_%s_FF_nldm_220123} {
+        read_liberty $lib_dir/asap7sc7p5t_[format $family $vt].lib
+    }
+}
+set slow_libs {}
+set fast_libs {}
+foreach lib [get_libs *] {
+    set name [get_name $lib]
+    if {[string match *_FF_* $name]} {
+        lappend fast_libs $name
+    } elseif {[string match *_SS_* $name]} {
+        lappend slow_libs $name
+    } else {
+        lappend slow_libs $name
+        lappend fast_libs $name
+    }
+}
+define_scene ss -mode default -liberty $slow_libs
+define_scene ff -mode default -liberty $fast_libs
+
+load_checkpoint $::env(ROUTE_ODB)
+set ::clock_tree_built 1
+read_checked_sdc $flow_sdc
+source $platform_dir/setRC.tcl
+set_thread_count $::env(ROUTE_THREADS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+proc summary {label} {
+    set line [format "eco %-8s setup WNS at SS %7.1f ps, TNS %9.1f ps, hold WNS at FF %7.1f ps" $label \
+        [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene ss] max] * 1e12}] \
+        [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]]
+    puts $line
+    return $line
+}
+
+# Extracted parasitics
+# One extraction, read for each corner on its own. Read once for both, the
+# fast corner's hold has come out a few ps off sign-off's.
+set spef $build_dir/10_route.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+set report_lines [list [summary before]]
+tee -file $report_dir/eco_setup_before.rpt {report_checks -path_delay max -scenes ss -group_path_count 10 -format end}
+
+# State before the edits
+# Every cell is locked, so legalization only moves what the repair adds or
+# resizes.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+set masters [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set connections [$net getName] [net_pins $net]
+}
+
+# Repairs
+remove_fillers
+global_route -start_incremental
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+lappend report_lines [summary repaired]
+
+# Legal placement of new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose -report_file_name $report_dir/eco_check_placement.rpt
+
+# Nets to route again
+# A net is rerouted when its pins changed, or when a cell on it is new,
+# resized or was moved by legalization.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+set rerouted 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+puts "eco: [llength $changed] cells new or resized, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# Routing
+set drc_report $report_dir/eco_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -or_seed 1 -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    foreach line [split [read $channel] \n] {
+        if {[string match "*violation type*" $line]} { incr violations }
+    }
+    close $channel
+}
+connect_supplies
+check_supply_pins
+write_checkpoint $::env(ECO_ODB)
+
+# Timing after the ECO
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+lappend report_lines [summary after]
+lappend report_lines [format "eco: %d cells new or resized, %d nets routed again, %d violations" \
+    [llength $changed] $rerouted $violations]
+tee -file $report_dir/eco_setup_after.rpt {report_checks -path_delay max -scenes ss -group_path_count 10 -format end}
+tee -file $report_dir/eco_hold_after.rpt {report_checks -path_delay min -scenes ff -group_path_count 10 -format end}
+set channel [open $report_dir/eco_summary.rpt w]
+puts $channel [join $report_lines \n]
+close $channel
+
+if {$violations} { error "eco: $violations violations left, see $drc_report" }
