@@ -3,7 +3,8 @@ Kingcup-CLU design review
 
 The plan was reviewed before any design work by three independent passes, each
 given only the customer's requirements and the plan: ordinary operation,
-limits and errors, and budgets. Every finding below was worked through a
+limits and errors, and budgets. Findings 14 to 17 came from a second reading
+of the plan and the requirements after the first routed run. Every finding below was worked through a
 concrete case. The plan, and from it the specification, was changed for each
 accepted finding. The last column names the bench run (a ``+test=`` run of the
 top-level testbench) or the flow run that covers it.
@@ -129,3 +130,41 @@ top-level testbench) or the flow run that covers it.
      - minor
      - Removed.
      - none needed
+   * - 14
+     - A short event's last hit is marked type 1 in an early slot, so its end
+       comes 4 cycles after the previous event's. The cut rule then drops
+       most of the previous event's clusters.
+     - serious
+     - The end word always takes the last slot of the event's 504-cycle
+       frame, as a type 1 hit or a type 3 word, and earlier hits stay type 0
+       (Kingcup-CLU interface, "Events"). The cut rule stays for a sender
+       that breaks this.
+     - bench run ``frame_ends`` (both the rule kept and broken)
+   * - 15
+     - Run control loads the memories and resets soon after, and the reset
+       cancels the last memory write without any error.
+     - minor
+     - Already specified: a reset within 24 cycles of a lane 7 word may or
+       may not let the word be written, and run control leaves 24 cycles
+       when it relies on the contents (Kingcup-CLU interface, "Reset").
+     - bench run ``reset_mid`` (resets 6 cycles and exactly 24 cycles after
+       a lane 7 word, for both memories)
+   * - 16
+     - A flip-flop with only a QN output reaches its loads through an
+       inverter, so its own net has one sink. The clone stage and the
+       fanout check both see the 24-sink limit as met while an operand
+       still drives over a hundred multiplier inputs.
+     - serious
+     - A register's sinks are the logic pins reached through any buffers and
+       inverters. The clone stage and the final check count the same way,
+       and the clone stage keeps each sink's polarity.
+     - own check ``make fanout-report`` (31 registers over 24, up to 616
+       sinks, on the global placement of run r05 with the old count)
+   * - 17
+     - Neither sign-off mode times ``scan_en``, since each holds it
+       constant, so a change right after a shift edge can corrupt the loaded
+       pattern while both modes pass.
+     - minor
+     - ``scan_en`` changes only within 1 ns of a falling edge of the 10 ns
+       shift clock (Kingcup-CLU interface, "Scan").
+     - own check ``make scan-en-timing`` at SS and FF on the routed design
