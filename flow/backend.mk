@@ -12,6 +12,7 @@ FINAL_GDS        := $(FLOW_BUILD)/final.gds
 # Settings by stage
 export CTS_ROOT_BUFFER       ?= BUFx16f_ASAP7_75t_SL
 export CTS_BUFFERS           ?= BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_LEAF_SLEW_PS      ?= 70
 export HOLD_MARGIN_PS        ?= 15
 export GRT_LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 export GRT_HOLD_BUFFER_PERCENT ?= 40

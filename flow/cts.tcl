@@ -50,7 +50,8 @@ foreach inst [$block getInsts] {
 # repair_timing after the tree can stop with ODB-0445 on nets that carry the
 # root's non-default rule, so the tree is built without one.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -sink_clustering_enable -balance_levels -apply_ndr none
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -balance_levels -apply_ndr none
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_checked_sdc $flow_sdc
@@ -128,6 +129,74 @@ foreach iterm $sram_clocks {
     $buffer setPlacementStatus PLACED
     puts "cts: [[$iterm getInst] getName]/clk from [$nearest getName] via [$buffer getName]"
     incr index
+}
+
+# Long leaf nets
+# The tree builder can leave a leaf buffer far from its registers, as with
+# the link receiver's word registers (105 ps of clock slew at TT under a
+# BUFx16f 60 um away). Such a net's registers are split by position into
+# two halves: the buffer moves to the centre of one half, and a twin on the
+# same input net drives the other, so the branch keeps its depth.
+proc sink_centre {sinks} {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+    }
+    return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+estimate_parasitics -placement
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    set worst 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(clkbuf|clkinv)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} { set leaf 0 }
+        if {![string match *DF* [[$inst getMaster] getName]]} continue
+        set slew [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {$slew > $worst} { set worst $slew }
+        lassign [$iterm getAvgXY] - x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {!$leaf || $worst <= $::env(CTS_LEAF_SLEW_PS) || [llength $sinks] < 2} continue
+
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set near [lrange $sorted 0 [expr {$half - 1}]]
+    set far [lrange $sorted $half end]
+
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    set input [[$buffer findITerm A] getNet]
+    lassign [sink_centre $near] x y
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+    set twin [odb::dbInst_create $block $master clkbuf_split_$split]
+    set twin_net [odb::dbNet_create $block clknet_split_$split]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $input
+    [$twin findITerm Y] connect $twin_net
+    foreach sink $far {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    lassign [sink_centre $far] x y
+    $twin setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $twin setPlacementStatus PLACED
+    puts [format "cts: %s split, %.1f ps of clock slew at SS, %d and %d registers" [$net getName] $worst [llength $near] [llength $far]]
+    incr split
 }
 detailed_placement
 estimate_parasitics -placement

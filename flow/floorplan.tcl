@@ -35,10 +35,17 @@ foreach lib [$db getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set target_utilization $::env(CORE_UTILIZATION)
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {round(sqrt($core_area / 2.0) / $row_height) * $row_height}]
-set core_width [expr {round(2.0 * $core_height / $site_width) * $site_width}]
+# Core outline
+# Frozen with the RTL. Without a frozen size the core is sized from
+# CORE_UTILIZATION, as a 2:1 rectangle on the row and site grid.
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+    lassign $::env(CORE_SIZE) core_width core_height
+} else {
+    set target_utilization $::env(CORE_UTILIZATION)
+    set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+    set core_height [expr {round(sqrt($core_area / 2.0) / $row_height) * $row_height}]
+    set core_width [expr {round(2.0 * $core_height / $site_width) * $site_width}]
+}
 set margin $::env(CORE_MARGIN)
 
 initialize_floorplan -site asap7sc7p5t \

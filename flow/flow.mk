@@ -36,6 +36,9 @@ KIT_LIBS := $(foreach vt,LVT SLVT,$(foreach corner,SS TT FF, \
 export CLOCK_PERIOD_PS   := 891
 export CORE_UTILIZATION  ?= 0.54
 export CORE_MARGIN       ?= 2.16
+# Core outline frozen at RTL freeze: 54.1% of the frozen netlist (commit
+# 5cd56d5) with every flop at scan-flop size, die 225.72 x 115.02 um
+export CORE_SIZE         ?= 221.400 110.700
 export MACRO_HALO        ?= 2.0
 # Macros along the north edge in data-flow order: instance, master, left edge
 # of the halo as a fraction of the core width, orientation (MY puts the
