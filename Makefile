@@ -4,6 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/kingcup_clu.toml
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS  ?=
 
 .PHONY: all tables cases model-test bench mutants early ci signoff clean
 
@@ -45,7 +46,7 @@ OWN_CHECKS := check-floorplan stage-report clock-report vt-report fanout-report 
 
 signoff: gds
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/kingcup_clu || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/kingcup_clu || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check STAGE_ODB=$(FINAL_ODB) STAGE_SPEF=build/signoff/kingcup_clu/parasitics/SS.spef \
 	    || { echo "own check $$check failed"; status=1; }; \
