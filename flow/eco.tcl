@@ -104,8 +104,10 @@ foreach inst [$block getInsts] {
 check_placement -verbose -report_file_name $report_dir/eco_check_placement.rpt
 
 # Nets to route again
-# A net is rerouted when its pins changed, or when a cell on it is new,
-# resized or was moved by legalization.
+# A net counts as touched when its pins changed, or when a cell on it is new,
+# resized or was moved by legalization. Routed on top of the old wiring, the
+# router met over a million shorts on its first pass, so every signal wire is
+# removed and the whole design is routed again from the updated guides.
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -123,14 +125,25 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
-set rerouted 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
+puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets touched"
+if {![dict size $touched]} {
+    puts "eco: nothing changed, the routed database is kept"
+    write_checkpoint $::env(ECO_ODB)
+    set channel [open $report_dir/eco_summary.rpt w]
+    puts $channel [join [concat $report_lines [list "eco: no change"]] \n]
+    close $channel
+    exit
 }
-puts "eco: [llength $changed] cells new or resized, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
 
 # Routing
 set drc_report $report_dir/eco_drc.rpt
@@ -153,8 +166,8 @@ write_spef $spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
 lappend report_lines [summary after]
-lappend report_lines [format "eco: %d cells new or resized, %d nets routed again, %d violations" \
-    [llength $changed] $rerouted $violations]
+lappend report_lines [format "eco: %d cells new or resized, %d nets touched, %d nets routed again, %d violations" \
+    [llength $changed] [dict size $touched] $rerouted $violations]
 tee -file $report_dir/eco_setup_after.rpt {report_checks -path_delay max -scenes ss -group_path_count 10 -format end}
 tee -file $report_dir/eco_hold_after.rpt {report_checks -path_delay min -scenes ff -group_path_count 10 -format end}
 set channel [open $report_dir/eco_summary.rpt w]
