@@ -198,15 +198,17 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         lassign [fanout_tree [[$inst findITerm QN] getNet]] sinks cells
         set groups [split_sinks $sinks $limit]
 
-        # The register keeps its chain successor, else the nearest group.
-        # SI pins of the successor's own clones may move to a clone, which
-        # holds the same value.
+        # The register keeps its chain successor or the scan output port it
+        # ends a chain on, else the nearest group. SI pins of the
+        # successor's own clones may move to a clone, which holds the same
+        # value.
         set kept -1
         set index 0
         foreach group $groups {
             foreach sink $group {
-                if {[regexp {/SI$} [sink_name $sink]] &&
-                    ![regexp {_clone\d+$} [[[lindex $sink 1] getInst] getName]]} { set kept $index }
+                if {[lindex $sink 0] eq "port" ||
+                    ([regexp {/SI$} [sink_name $sink]] &&
+                     ![regexp {_clone\d+$} [[[lindex $sink 1] getInst] getName]])} { set kept $index }
             }
             incr index
         }
