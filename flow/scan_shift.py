@@ -94,10 +94,21 @@ def trace_chains(netlist, count):
                 passes[source].append((output, 1 if INVERTING.match(cell) else 0))
                 driver[output] = ("buffer", source)
 
+    # A register clone counts as its register, since the clone stage gives
+    # it the same D, clock, SE and SI. Clones of a driving register then
+    # feed clones of the driven one, and their D nets differ only by that.
     def root(net):
-        while net in driver and driver[net][0] == "buffer":
-            net = driver[net][1]
-        return net
+        while True:
+            while net in driver and driver[net][0] == "buffer":
+                net = driver[net][1]
+            if net in driver and driver[net][0] == "flop":
+                register = re.match(r"(.+)_clone\d+$", driver[net][1])
+                if register and register.group(1) in flops:
+                    original = netlist.net(flops[register.group(1)], "QN")
+                    if original and original != net:
+                        net = original
+                        continue
+            return net
 
     chains = []
     problems = []
