@@ -168,3 +168,4 @@ top-level testbench) or the flow run that covers it.
      - ``scan_en`` changes only within 1 ns of a falling edge of the 10 ns
        shift clock (Kingcup-CLU interface, "Scan").
      - own check ``make scan-en-timing`` at SS and FF on the routed design
+       (run r07, 7,428 endpoints met)

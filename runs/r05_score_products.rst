@@ -73,3 +73,38 @@ the r03 placement (cluster size 10 to 30, diameter 30 to 60 um, two
 clustering levels, buffer distance 60 um) all left the register latencies
 76 to 87 ps apart, and buffering the early leaf nets did not converge, so
 the clock skew stays open.
+
+Sign-off of r06
+---------------
+
+The sign-off command ran in full on the r06 database (``signoff run
+signoff/kingcup_clu.toml -D build=build/kingcup_clu_r06``), from a checkout
+of commit 2333ddf with the pending list of the time. The ECO stage's own
+timing, with the extraction read once for each corner, agreed with sign-off
+to the tenth of a picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO stage
+     - Sign-off
+   * - setup slack, func, SS
+     - +11.8 ps
+     - +11.8 ps
+   * - hold slack, func, FF
+     - +6.0 ps
+     - +6.0 ps
+   * - clock slew at TT
+     - not measured
+     - 54.6 ps (limit 60)
+   * - port skew at SS
+     - not measured
+     - 45.0 ps against 44.55 (u_asg_out.word_26[43], 45 ps ahead of the
+       mean)
+
+Every check passed but four. slack and electrical failed only on pending
+rows under which nothing failed any longer (setup at SS, scan enable slew,
+port buffers), clocks on two such rows and on the port skew above, and
+record because ``runs/signoff.csv`` had no row yet. lock was not applicable
+in that checkout, which had no locked copy beside it.

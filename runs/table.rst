@@ -60,3 +60,33 @@ otherwise. Each run has a short record beside this table.
      - 0 router violations; deck DRC see record
      - 9,082
      - 66,629
+   * - r05
+     - 5cd56d5
+     - global route (stopped in detailed route)
+     - -6.4 at placement, -92.1 at global route (no setup repair there)
+     - -145.7 at placement
+     - -32.5 at FF after the tree, before the global-route pass
+     - 0
+     - not run
+     - 7,943 at placement
+     - 54,532 at placement
+   * - r06
+     - 2333ddf, ECO from 70db1a1
+     - routed, ECO, GDS, sign-off in full
+     - +11.8 (sign-off, extracted)
+     - 0
+     - +6.0 at FF (sign-off)
+     - 0
+     - 0 router violations; deck DRC passes
+     - 9,106
+     - 66,674
+   * - r07
+     - e18ac33, from stage 6 at 63a4779
+     - ``make signoff`` from a clean checkout
+     - +7.9 (sign-off, extracted)
+     - 0
+     - +3.9 at FF (sign-off)
+     - 0
+     - 0 router violations; deck DRC passes
+     - 9,039
+     - 66,211
