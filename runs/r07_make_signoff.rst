@@ -75,7 +75,13 @@ lock, frozen, antenna, rebuilt, levels, faults and record not applicable
 failure is the slew of one net at every corner in both modes (351 ps at SS,
 382 ps at FF, 320 allowed) and the clocks failure the port skew above. The
 run had the pending list of commit 55080d3, with neither item in it; the
-rows for both were added while it ran.
+rows for both were added while it ran. ``signoff run --only
+electrical,clocks`` on the same database with the new rows then gave
+SIGNOFF PARTIAL with both checks open, so with the committed pending list
+the whole run stands open on those two items. ``make views`` wrote the
+abstract LEF, the netlist, the GDS and a timing model, SDC and SPEF for each
+of SS, TT and FF, and the make target ended with exit 1 because of the
+sign-off verdict and the clock report.
 
 Own checks, all in ``make signoff``:
 
