@@ -159,7 +159,8 @@ top-level testbench) or the flow run that covers it.
        inverters. The clone stage and the final check count the same way,
        and the clone stage keeps each sink's polarity.
      - own check ``make fanout-report`` (31 registers over 24, up to 616
-       sinks, on the global placement of run r05 with the old count)
+       sinks, after global placement of the r04 netlist, and 26 after the
+       old clone stage)
    * - 17
      - Neither sign-off mode times ``scan_en``, since each holds it
        constant, so a change right after a shift edge can corrupt the loaded

@@ -22,9 +22,11 @@ placement, the clock tree and global route.
   netlist (7 of 8 items, the eighth being the stale pending row).
 
 Run r06 (commit 2333ddf) restarted r05 at stage 6 with the clone stage that
-counts sinks through buffers and inverters. By that count 31 registers of
-the score array and normalizer were over 24 sinks after global placement,
-up to 616 (``u_score.score_shift15[0]``), which the old count had missed.
+counts sinks through buffers and inverters. By that count, on the r04
+netlist placed again at the start of this round (commit 8e1f84d), 31
+registers of the score array and normalizer were over 24 sinks after global
+placement, up to 616 (``u_score.score_shift15[0]``), and 26 were still over
+after the old clone stage, whose own report said none.
 The new stage made 199 clones of 36 registers and kept the polarity of all
 43,731 register sinks.
 
