@@ -27,7 +27,10 @@ export GRT_HOLD_BUFFER_PERCENT ?= 40
 export ROUTE_THREADS         ?= 8
 export ROUTE_ITERATIONS      ?= 64
 export ECO_SETUP_MARGIN_PS   ?= 5
-export ECO_HOLD_MARGIN_PS    ?= 5
+# The ECO's reroute moved hold slack at FF by up to 8.3 ps from the repaired
+# figure (run r11a: +5.0 to -3.3 ps; run r14: +5.0 to -0.3 ps), so its hold
+# repair leaves at least that much.
+export ECO_HOLD_MARGIN_PS    ?= 9
 # One round: the second round of run r14 crashed in repair_timing's
 # UnbufferMove (signal 11), and with the setup repair down to Vt swaps and
 # sizing after RSZ-0074 a second round has nothing left to mend.
