@@ -13,6 +13,7 @@ FINAL_GDS        := $(FLOW_BUILD)/final.gds
 export CTS_ROOT_BUFFER       ?= BUFx16f_ASAP7_75t_SL
 export CTS_BUFFERS           ?= BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_LEAF_SLEW_PS      ?= 70
+export CTS_TRUNK_REACH_UM    ?= 50
 export CTS_CLUSTER_SIZE      ?= 20
 export CTS_CLUSTER_DIAMETER  ?= 40
 export CTS_GATE_CLUSTER_SIZE ?= 10

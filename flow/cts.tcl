@@ -85,6 +85,67 @@ proc ungated {inst clock_net} {
     return 0
 }
 
+# Trunk buffers at their loads
+# The tree builder can leave a buffer of the level above the leaves far from
+# the leaf buffers it drives: at the tree stage of run r14,
+# clkbuf_3_7__f_clk_regs stood at x = 122 um and drove 16 leaf buffers
+# between x = 177 and 219 um, 111 ps from its input to theirs at SS, and
+# its leaves were the latest branches (343 ps against a median of 288 ps),
+# up to which balancing brings every other branch. A buffer that drives only
+# leaf buffers, whose farthest load lies over CTS_TRUNK_REACH_UM away (a
+# little over the leaf clusters' diameter), moves to the centre of its
+# loads. On the placement of run r14 this moved four buffers and took the
+# latest branch to 309 ps and the median to 283 ps before balancing (run
+# r15a). Moving the levels above as well made the median later (297 ps).
+proc drives_registers {inst} {
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    set net [output_net $inst]
+    if {$net eq "" || $net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match *DF* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+set trunk_buffers {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [output_net $inst]
+    if {$net eq "" || $net eq "NULL"} continue
+    set loads {}
+    set above_leaves 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![drives_registers [$iterm getInst]]} { set above_leaves 0 }
+        lappend loads $iterm
+    }
+    if {!$above_leaves || [llength $loads] < 2} continue
+    lappend trunk_buffers [list $inst $loads]
+}
+set moved 0
+foreach entry $trunk_buffers {
+    lassign $entry inst loads
+    lassign [$inst getLocation] x y
+    set reach 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] - load_x load_y
+        set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+        incr sum_x $load_x
+        incr sum_y $load_y
+    }
+    if {$reach <= [dbu $::env(CTS_TRUNK_REACH_UM)]} continue
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    $inst setLocation [expr {$centre_x - [[$inst getMaster] getWidth] / 2}] $centre_y
+    puts [format "cts: %s moved from %.1f, %.1f to %.1f, %.1f um (%d loads, farthest %.1f um)" [$inst getName] \
+        [microns $x] [microns $y] [microns $centre_x] [microns $centre_y] [llength $loads] [microns $reach]]
+    incr moved
+}
+if {$moved} { detailed_placement }
+estimate_parasitics -placement
+
 set leaf_buffers {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]] || ![ungated $inst $clock_net]} continue

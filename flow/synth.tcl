@@ -48,30 +48,38 @@ synth -top $top -booth -noabc -run fine:check
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 
-# Accumulator write data
+# Accumulator write data and products
 # ABC's script below rewrites the Brent-Kung carry tree of the energy sums
 # for area (dc2, dretime) into a ripple of MAJ cells, 10 in a row: 824 ps of
 # data path at SS from the bank select to the memories' write data at the
 # global route of run r11, the setup limit of runs r09 to r14. The input
 # cone of the write data, back to its registers, is mapped first by a
-# script without that rewriting, which keeps the tree. From the read-word
-# registers to wd_in at SS without wires (OpenSTA on both netlists, run
-# r15a) it takes 495 ps for 954, for 16 um2 more cell area; the delay
+# script without that rewriting, which keeps the tree. The same holds for
+# the stage-29 products (x_energy_29, y_energy_29), whose final addition
+# became a ripple too and which were the worst paths at the tree stage of
+# run r15. At SS without wires (OpenSTA on the netlists, run r15a) the read
+# words reach wd_in in 495 ps instead of 954, and the products take 845 ps
+# instead of 1,144, for 72 um2 (1.1%) more cell area. Each cone has its own
+# ABC run: mapped together, the write data came out at 666 ps. The delay
 # target does not change the result.
 set abc_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_* SDF* ICG* DFF* DHL* DLL*}
 set abc_args {}
 foreach lib $logic_libs { lappend abc_args -liberty $lib }
 foreach pattern $abc_dont_use { lappend abc_args -dont_use $pattern }
-set write_cone {w:u_accumulator.mem_write_data* %ci*:-[Q] c:* %i}
-yosys tee -q -o $report_dir/synth_write_cone.rpt select -count {*}$write_cone
-set cone_file [open $report_dir/synth_write_cone.rpt]
-set cone_text [read $cone_file]
-close $cone_file
-if {![regexp {(\d+) objects} $cone_text - cone_cells] || $cone_cells < 96} {
-    error "synth: write data cone not found ([string trim $cone_text])"
+set tree_script {+strash;&get,-n;&fraig,-x;&put;scorr;strash;&get,-n;&dch,-f;&nf,{D};&put}
+set cones [dict create \
+    write_data {w:u_accumulator.mem_write_data* %ci*:-[Q] c:* %i} \
+    products   {c:u_accumulator.?_energy_29*_reg %x:+[D] c:* %d %ci*:-[Q] c:* %i}]
+dict for {name cone} $cones {
+    yosys tee -q -o $report_dir/synth_cone_$name.rpt select -count {*}$cone
+    set cone_file [open $report_dir/synth_cone_$name.rpt]
+    set cone_text [read $cone_file]
+    close $cone_file
+    if {![regexp {(\d+) objects} $cone_text - cone_cells] || $cone_cells < 96} {
+        error "synth: cone $name not found ([string trim $cone_text])"
+    }
+    abc -D $period -script $tree_script {*}$abc_args {*}$cone
 }
-abc -D $period -script {+strash;&get,-n;&fraig,-x;&put;scorr;strash;&get,-n;&dch,-f;&nf,{D};&put} \
-    {*}$abc_args {*}$write_cone
 
 flatten
 opt -full
