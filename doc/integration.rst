@@ -10,13 +10,10 @@ functional mode and 10 ns in scan shift, and a synchronous active-low reset.
 Its port behaviour is given in *Kingcup-CLU interface* and its construction in
 *Kingcup-CLU specification*.
 
-The figures in these notes come from run r09 (commit 10aae8b), the last
-complete ``make signoff``, and every table says so. The release run will
-replace them. Run r09 is not signed off. Setup misses by up to 15.1 ps at SS
-on 49 endpoints, 41 of them output registers fed from ``rst_n``, and hold
-misses by 8.7 ps at FF on the scan input of one register copy. The clock and
-electrical checks fail only on stale pending entries for the port skew and a
-score-array slew of run r07, which now pass. The LEF is as in run r07.
+The figures in these notes come from run r18 (commit ae69e88), the signed-off
+run: one ``make signoff`` in a fresh clone, in one process, with SIGNOFF PASS
+and every own check passing. Every table names its run. The hand-off views
+are those that run wrote and read back.
 
 Outline and pins
 ----------------
@@ -25,7 +22,7 @@ The outline is a 2:1 rectangle, long east-west. The block's cells and SRAMs
 stay inside the core, 2.16 um in from every edge, and the four SRAMs stand
 against the north edge.
 
-.. list-table:: Outline, from the abstract LEF and the sign-off (run r09)
+.. list-table:: Outline, from the abstract LEF and the sign-off (run r18)
    :header-rows: 1
 
    * -
@@ -38,13 +35,13 @@ against the north edge.
      - 221.40
      - 110.70
 
-The area in the Liberty models (14,492 um2 in run r09) is the cell and SRAM
+The area in the Liberty models (14,333 um2 in run r18) is the cell and SRAM
 area, not the outline, so a chip floorplan must take the size from the LEF.
 
 Every signal pin lies on the outline, on the block's routing track of its
 layer. The north edge has no pins.
 
-.. list-table:: Signal pins by edge and layer, from the abstract LEF (run r09)
+.. list-table:: Signal pins by edge and layer, from the abstract LEF (run r18)
    :header-rows: 1
    :widths: 10 8 52 8 22
 
@@ -60,15 +57,15 @@ layer. The north edge has no pins.
      - y 79.8 to 113.6
    * - east
      - M4
-     - ``asg_valid``, 28 bits of ``asg_data``, ``clu_valid``,
-       ``clu_data[7:0]``, ``clu_data[71:67]``
+     - 29 bits of ``asg_data``, ``clu_valid``, ``clu_data[7:0]``,
+       ``clu_data[71:67]``
      - 43
-     - y 60.9 to 114.3
+     - y 65.7 to 114.3
    * - east
      - M6
-     - 36 bits of ``asg_data``, ``clu_data[66:8]``
+     - ``asg_valid``, 35 bits of ``asg_data``, ``clu_data[66:8]``
      - 95
-     - y 4.6 to 113.6
+     - y 3.0 to 113.6
    * - south
      - M5
      - ``clk`` (x 112.86), ``rst_n`` (x 114.88), ``scan_en`` (x 110.84),
@@ -99,7 +96,7 @@ The link from the aligner must stay on the west edge, so only R0 and MX may
 be used. MX mirrors north and south, which keeps the west and east pins on
 their edges and moves the clock, reset and scan pins to the north edge.
 
-.. list-table:: Orientations (pin spans from the run r09 LEF)
+.. list-table:: Orientations (pin spans from the run r18 LEF)
    :header-rows: 1
 
    * - Orientation
@@ -162,12 +159,12 @@ outputs to the sorter, and its clock, reset and scan wiring.
 Clock
 -----
 
-The block's tree runs from ``clk`` to 7,352 registers and to the clock pins of
+The block's tree runs from ``clk`` to 7,374 registers and to the clock pins of
 the four SRAMs, with no generated clocks. The mean clock arrival at the
 registers, R below, is the latency that each instance adds to the chip's
 clock tree, and every port budget of the block counts from it.
 
-.. list-table:: Clock at the block's registers, sign-off parasitics (run r09)
+.. list-table:: Clock at the block's registers, sign-off parasitics (run r18)
    :header-rows: 1
 
    * - Corner
@@ -179,33 +176,33 @@ clock tree, and every port budget of the block counts from it.
      - 0.70 V, 25 C
      - 0.77 V, 0 C
    * - ``clk`` pin capacitance (fF)
-     - 11.9
-     - 12.3
-     - 12.9
+     - 11.6
+     - 12.0
+     - 12.6
    * - earliest register (ps)
-     - 279.6
-     - 218.2
-     - 183.2
+     - 244.4
+     - 191.7
+     - 160.6
    * - mean register, R (ps)
-     - 300.5
-     - 232.2
-     - 196.5
+     - 262.1
+     - 202.0
+     - 170.5
    * - latest register (ps)
-     - 318.6
-     - 251.8
-     - 218.3
+     - 283.9
+     - 220.6
+     - 188.2
    * - spread, latest minus earliest (ps)
-     - 39.0
-     - 33.6
-     - 35.2
+     - 39.4
+     - 28.9
+     - 27.6
    * - Liberty clock tree path, min and max (ps)
-     - 224.8, 325.1
-     - 176.4, 256.3
-     - 151.0, 222.0
+     - 173.8, 293.2
+     - 134.4, 227.4
+     - 113.6, 193.8
    * - worst port register from R (ps)
-     - 20.9
-     - 19.5
-     - 21.8
+     - 17.7
+     - 10.3
+     - 9.3
 
 The chip tree should deliver the edge at each instance's ``clk`` pin R
 earlier than at the chip registers that talk to the instance (the aligner and
@@ -220,14 +217,14 @@ SRAM model at every corner, so in that part the SS and FF arrivals are
 estimates.
 
 The sign-off command requires every port register to lie within 44.55 ps
-(5% of the period) of R. In run r09 all 220 port registers meet it at every
-corner, the worst at 21.8 ps from R. The Liberty arcs below contain these
+(5% of the period) of R. In run r18 all 219 port registers meet it at every
+corner, the worst at 17.7 ps from R at SS. The Liberty arcs below contain these
 offsets.
 
-The project's own clock report now reads the sign-off parasitics too and
-agrees with the table. At SS its insertion of 318.6 ps is over its 300 ps
-limit, and its spread of 39.0 ps is inside its 40 ps limit. The chip should
-use the sign-off parasitics as well.
+The project's own clock report reads the sign-off parasitics too and agrees
+with the table. At SS its insertion of 283.9 ps is inside its 300 ps limit,
+and its spread of 39.4 ps is inside its 40 ps limit, with little to spare.
+The chip should use the sign-off parasitics as well.
 
 Port timing
 -----------
@@ -271,10 +268,11 @@ sorter, so no later than 504 ps after R.
 The Liberty models time each port against the ``clk`` pin. The read-back of
 the views (see "Hand-off views") adds R back and compares each arc with the
 budgets above. It finds the worst bit of each group inside its budget at
-every corner, but ``rst_n`` setup at SS keeps only 40.5 ps without the
-derates, and misses by 15.1 ps in the sign-off, which applies them.
+every corner. The least slack is 37.4 ps (``rst_n`` hold at FF); ``rst_n``
+setup at SS keeps 77.7 ps without the derates, and the sign-off, which
+applies them, meets it.
 
-.. list-table:: Worst Liberty arc of each port group, and its slack against the budget (ps, run r09)
+.. list-table:: Worst Liberty arc of each port group, and its slack against the budget (ps, run r18)
    :header-rows: 1
 
    * - Check
@@ -282,37 +280,37 @@ derates, and misses by 15.1 ps in the sign-off, which applies them.
      - TT
      - FF
    * - ``hit_*`` setup
-     - -94.9, slack 258.4
-     - -84.5, slack 316.3
-     - -78.5, slack 346.0
+     - -54.5, slack 256.4
+     - -55.5, slack 317.5
+     - -54.1, slack 347.6
    * - ``hit_*`` hold
-     - 202.7, slack 89.8
-     - 167.4, slack 56.8
-     - 153.3, slack 35.2
+     - 163.1, slack 91.0
+     - 132.9, slack 61.1
+     - 121.7, slack 40.8
    * - ``rst_n`` setup
-     - 123.0, slack 40.5
-     - 87.8, slack 144.0
-     - 68.4, slack 199.1
+     - 124.2, slack 77.7
+     - 71.8, slack 190.2
+     - 42.1, slack 251.4
    * - ``rst_n`` hold
-     - 89.3, slack 203.2
-     - 78.9, slack 145.3
-     - 76.8, slack 111.7
+     - 174.1, slack 80.0
+     - 138.5, slack 55.5
+     - 125.1, slack 37.4
    * - ``scan_in`` setup
-     - -155.6, slack 519.1
-     - -131.4, slack 563.2
-     - -118.9, slack 586.4
+     - -111.0, slack 512.9
+     - -94.7, slack 556.7
+     - -87.1, slack 580.6
    * - ``scan_in`` hold
-     - 215.0, slack 77.5
-     - 176.2, slack 48.0
-     - 154.6, slack 33.9
+     - 169.9, slack 84.2
+     - 139.4, slack 54.6
+     - 122.3, slack 40.2
    * - ``asg_*``, ``clu_*`` clock to output at 4 fF
-     - 483.6, slack 320.9
-     - 359.2, slack 377.0
-     - 291.2, slack 409.3
+     - 446.8, slack 319.3
+     - 332.0, slack 374.0
+     - 269.8, slack 404.7
    * - ``scan_out`` clock to output at 4 fF
-     - 522.3, slack 282.2
-     - 397.8, slack 338.4
-     - 329.5, slack 371.0
+     - 490.9, slack 275.2
+     - 362.5, slack 343.5
+     - 294.9, slack 379.6
 
 No port path passes through an SRAM (the netlist trace finds only ``clk``
 reaching one), so none of these figures rests on the typical-only SRAM model.
@@ -332,8 +330,8 @@ Reset and configuration
 2 cycles. The first low cycle clears the port registers, and the second
 reaches the inner registers through one registered copy of the reset. It is
 timed like a data input (400 ps from R), so the chip's reset net to the 24
-instances must meet that budget at every instance. In run r09 the block's own
-paths from ``rst_n`` miss it by up to 15.1 ps at SS.
+instances must meet that budget at every instance. In run r18 the block's own
+paths from ``rst_n`` meet it at every corner with the derates applied.
 
 Reset clears the control state and the 16 region registers but keeps both
 memories, whose contents are undefined after power-up. The run control must
@@ -389,7 +387,7 @@ length passes a bit from ``scan_in`` to ``scan_out`` unchanged, and a chain
 of odd length inverts it. The pattern tool must also take the inversion at
 each flop into account when it maps chain positions to register values.
 
-.. list-table:: Scan chains of the final netlist (run r09)
+.. list-table:: Scan chains of the final netlist (run r18)
    :header-rows: 1
 
    * - Chains
@@ -403,14 +401,12 @@ each flop into account when it maps chain positions to register values.
      - inverted
 
 That is 7,150 chain positions, and 192 chains for the 24 instances unless
-the chip joins them. The block has 7,352 scan flops in all (run r09). The
-other 202 are copies of chain registers made to share out their loads, which
+the chip joins them. The block has 7,374 scan flops in all (run r18). The
+other 224 are copies of chain registers made to share out their loads, which
 hold no chain position of their own, and the scan shift check counts each
-with its register. In run r09 that check stopped before simulating, because
-172 copies take their clock from another clock gate than their register. In
-run r07 it flushed 958 bits through every chain with none wrong. Shift mode
-meets setup with 5,494 ps of slack at SS (run r09). Hold in shift mode is the
-functional hold, which misses by 8.7 ps at FF.
+with its register. In run r18 it flushed 958 bits through every chain with
+none wrong. Shift mode meets setup with 5,535 ps of slack at SS (run r18).
+Hold in shift mode is the functional hold, which keeps 6.6 ps at FF.
 
 ``scan_en`` is not timed by either sign-off mode, since each holds it
 constant. It may change only within 1 ns of a falling edge of the shift clock
@@ -418,8 +414,8 @@ at the block's ``clk`` pin, which is 4.0 to 6.0 ns after a rising edge. A
 change just after a rising edge would reach the flops near the pin before
 their clock edge, and they would capture the wrong input. The project's own
 scan enable check times this window on the routed block at SS and FF. In run
-r09 it met all 7,678 endpoints, with a worst setup slack of 3,139.7 ps and a
-worst hold slack of 3,760.5 ps at SS. See *Kingcup-CLU interface*, "Scan".
+r18 it met all 7,701 endpoints, with a worst setup slack of 3,029.8 ps and a
+worst hold slack of 3,835.4 ps at SS. See *Kingcup-CLU interface*, "Scan".
 
 In functional mode ``scan_out`` carries no information. It is driven by the
 last flop of its chain, which has a reset, so it is never unknown after
@@ -432,7 +428,7 @@ The supply pins are the block's M9 straps, VDD and VSS. They run north-south
 from y = 2.151 um to y = 112.869 um, 1.6 um wide, with a VSS strap 2.8 um to
 the west of each VDD strap and one more VSS strap at the east end.
 
-.. list-table:: Supply pins, from the abstract LEF (run r09)
+.. list-table:: Supply pins, from the abstract LEF (run r18)
    :header-rows: 1
 
    * - Net
@@ -497,21 +493,21 @@ the functional workload, and feeds each net at the ideal supply over the full
 length of every one of its M9 strap pins. The sign-off configuration names
 no other power sources, so this is what the block assumes at its pins.
 
-.. list-table:: Power and static drop, sign-off at TT on the workload (run r09, estimates)
+.. list-table:: Power and static drop, sign-off at TT on the workload (run r18, estimates)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power of one instance
-     - 49.5 mW, of which 28.8 mW in the SRAMs
+     - 48.3 mW, of which 28.8 mW in the SRAMs
    * - VDD drop
-     - 8.67 mV, 1.24% (limit 3%)
+     - 8.52 mV, 1.22% (limit 3%)
    * - VSS drop
-     - 8.43 mV, 1.20% (limit 3%)
+     - 7.84 mV, 1.12% (limit 3%)
 
 All three are estimates, because the SRAM power is only what the typical SRAM
 Liberty and the 4 mW counted for each SRAM give. The 24 instances draw about
-1.2 W on this workload.
+1.16 W on this workload.
 
 The chip grid's own drop, from its supplies down to these straps, adds to the
 block's. The chip's share on each rail is what its budget leaves after the
@@ -519,8 +515,8 @@ block's drop, and a chip grid that reaches the straps at a few points only
 gives the block more drop than the sign-off measured. The 3% also holds only
 for the workload's activity. The flow's own estimate in its finish stage,
 at SS (0.63 V) with the tool's default activity and its own layer
-resistances, gives 154 mW and a drop of 5.28% on VDD and 5.29% on VSS
-(run r09). Activity above the workload's has not been analysed with the
+resistances, gives 163 mW and a drop of 5.04% on VDD and 4.91% on VSS
+(run r18). Activity above the workload's has not been analysed with the
 sign-off method.
 
 Hand-off views
@@ -556,7 +552,7 @@ pins that the first mode's budgets carry.
      - register count and the mean, earliest and latest register clock
        arrival at that corner
 
-In run r09 the three SPEF files are identical, so the parasitics do not
+In run r18 the three SPEF files are identical, so the parasitics do not
 change with the corner. The written SDC files name one internal register, the
 one whose arrival is nearest R, as the reference pin of every port budget.
 They therefore apply to an analysis with the netlist and SPEF, and not to one
@@ -567,7 +563,7 @@ carry the block's part.
 as the chip team would. One session reads the netlist to find the ports whose
 paths reach an SRAM and the outputs that are tied, and then one session for
 each corner reads the other views.
-In run r09 it found no failure at any corner.
+In run r18 it found no failure at any corner.
 
 .. list-table:: What the read-back covers
    :header-rows: 1
@@ -604,7 +600,7 @@ In run r09 it found no failure at any corner.
 Not measured yet
 ----------------
 
-Run r09 gives no figure for the following:
+Run r18 gives no figure for the following:
 
 * the halo that the chip router needs at the pin edges, and the spacing
   between instances

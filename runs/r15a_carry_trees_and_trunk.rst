@@ -76,3 +76,17 @@ above as well lengthened the nets that feed the moved buffers, and the
 median rose by 9 ps. The third row went into the tree stage (a buffer that
 drives only leaf buffers moves when its farthest load is over 50 um away),
 since balancing brings every branch up to the latest one.
+
+ECO setup repair and RSZ-0074
+-----------------------------
+
+In run r15 the ECO's setup repair stopped on RSZ-0074 again (net _01821_,
+u_accumulator.energy_28[3]_reg/QN, "found route to 1 pins, expected 3").
+A trial session ran the ECO stage on run r15's routed database with
+``estimate_parasitics -placement`` ahead of reading the extraction, so that
+the repair would estimate the nets it changes from placement rather than
+from the global routes. It stopped with the same message on the same net
+two minutes in, so the repair builds its trees from the global routes
+whatever the estimate, and the change was not kept. The trial was then
+stopped with ``pkill -f flow/eco.tcl``, which also stopped the ECO session
+of run r16 (record r16).

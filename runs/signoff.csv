@@ -2,15 +2,15 @@ name,figure,value
 kingcup_clu,bench_hit_interval_cycles,4
 kingcup_clu,bench_latency_max_cycles,28
 kingcup_clu,bench_latency_min_cycles,28
-kingcup_clu,cell_area_um2,8704.78
+kingcup_clu,cell_area_um2,8547.04
 kingcup_clu,core_area_um2,24509
 kingcup_clu,die_area_um2,25962.3
 kingcup_clu,excepted_endpoints,0
 kingcup_clu,exceptions,2
-kingcup_clu,hold_slack_ns,-0.008705
+kingcup_clu,hold_slack_ns,0.006575
 kingcup_clu,period_ns,0.891
-kingcup_clu,power_mw,49.4795
-kingcup_clu,setup_slack_ns,-0.015098
-kingcup_clu,synth_cells,49032
-kingcup_clu,timed_endpoints,31828
-kingcup_clu,wire_length_um,290540
+kingcup_clu,power_mw,48.345
+kingcup_clu,setup_slack_ns,0.009614
+kingcup_clu,synth_cells,49650
+kingcup_clu,timed_endpoints,31918
+kingcup_clu,wire_length_um,283789

@@ -160,3 +160,53 @@ otherwise. Each run has a short record beside this table.
      - 0 router violations; deck DRC passes
      - 8,695.3
      - 60,947
+   * - r15a
+     - 2d6fcc0 and working tree
+     - synthesis variants; tree stage up to balancing
+     - n/a (netlists timed without wires, record r15a)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,812.9 to 6,885.1
+     - 49,032 to 49,654
+   * - r15
+     - 20204dd
+     - ``make signoff``: SIGNOFF FAIL (setup at SS)
+     - -1.6 (sign-off, extracted)
+     - -1.6 (sign-off)
+     - +6.4 at FF (sign-off), 1,620 hold buffers
+     - 0
+     - 0 router violations; deck DRC passes
+     - 8,679.6
+     - 60,602
+   * - r16
+     - b231ee2
+     - ``make signoff``, its ECO stage started again after a stray kill (record r16): SIGNOFF FAIL on stale pending rows only
+     - +9.6 (sign-off, extracted)
+     - 0
+     - +6.6 at FF (sign-off), 1,489 hold buffers
+     - 0
+     - 0 router violations; deck DRC passes
+     - 8,547.0
+     - 58,946
+   * - r17
+     - b231ee2
+     - ``make signoff``, stopped in detailed route for r18
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r18
+     - ae69e88
+     - ``make signoff``, one process: SIGNOFF PASS, every own check passes
+     - +9.6 (sign-off, extracted)
+     - 0
+     - +6.6 at FF (sign-off), 1,489 hold buffers
+     - 0
+     - 0 router violations; deck DRC passes
+     - 8,547.0
+     - 58,946

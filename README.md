@@ -8,33 +8,39 @@ energy sums of every touched cluster when an event ends. It is one flat ASAP7
 hard macro, `kingcup_clu`, at 891 ps (1.122 GHz), with about 50,000 cells and
 four SRAM macros. The chip carries 24 copies.
 
-![Routed design, run r14](doc/images/routed.png)
+![Routed design, run r18](doc/images/routed.png)
 
-The picture is the routed design of run r14 (after its ECO stage's first round) (signal and supply wiring on
+The picture is the routed design of run r18 (signal and supply wiring on
 M2 to M7 by colour over the cell outlines): the weight and query memories
 (left) and the two accumulator banks (right) stand against the north edge,
 hits enter on the west edge and results leave on the east edge.
 
-**Status: not signed off.** The latest full-size result is run r14 (commit
-e1fe606). Its one-process `make signoff` from a clean checkout stopped in
-the ECO stage's second round (a crash inside OpenROAD's repair), and its
-sign-off was continued by hand from the first round's database (run record
-r14). On that database the sign-off command passes 28 checks, clocks,
-electrical, DRC, LVS, IR drop, equivalence and the register match among
-them, and leaves one open: slack, with setup at SS short by 19.6 ps on 14
-accumulator-memory write-data endpoints and hold at FF short by 0.3 ps on
-one scan input. The reset paths that failed in run r09 now pass: hold
-repair no longer buffers the reset port net. The last clean one-process
-run that reached sign-off is r09, the run of release 1.0 below.
-Of the own checks on that database, the clock insertion (314.9 ps against
-300) and the scan chain trace fail; the fanout count (no register over 24
-sinks), clock skew (36.2 ps), per-stage balance, Vt share, scan-enable
-timing, four-state run, floorplan and scan check and memory-enable check
-pass, with 1,794 hold buffers (see "Open items").
+**Status: signed off.** Run r18 is one `make signoff SIGNOFF_ARGS=--record`
+in a fresh clone of commit ae69e88, in one process, and the sign-off command
+gives SIGNOFF PASS with an empty pending list: setup +9.6 ps at SS, hold
++6.6 ps at FF, clocks, electrical, DRC, LVS, IR drop, equivalence, the
+register match, gate-level simulation and mutants among its checks. Every
+own check passes on the same database: clock insertion 283.9 ps and skew
+39.4 ps at SS, fanout (no register over 24 sinks), per-stage balance, Vt
+share, scan-enable timing, the scan chain trace, the four-state run, the
+floorplan and scan check, the memory-enable check and the hand-off views'
+read-back at every corner. The design carries 1,489 hold buffers in 58,946
+placed cells (run record r18).
+
+## Release 1.1
+
+Release 1.1 is tagged `v1.1`, the first signed-off hand-off. Its build
+inputs are those of commit ae69e88, on which run r18 ran; the tagged commit
+adds only the run's records, the documents and the routed picture. It hands
+over what release 1.0 did, built and read back the same way, now with
+SIGNOFF PASS and an empty pending list: a hard macro of 225.72 x 115.02 um
+with 58,946 placed cells, the views of `make views` at SS, TT and FF, and
+the integration notes (*Kingcup-CLU integration notes*), whose figures are
+those of run r18.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its build inputs are those of commit 10aae8b,
+Release 1.0, superseded by release 1.1, is tagged `v1.0`. Its build inputs are those of commit 10aae8b,
 on which run r09 ran; the tagged commit adds only the run's records, the
 documents and the pending list. What it hands over:
 
@@ -64,30 +70,29 @@ the floorplan:
 
 ## Targets and results
 
-Figures are from run r14 (commit e1fe606), sign-off continued by hand from
-its ECO stage's first round (run record r14), unless the row names run r09
-(commit 10aae8b, the last clean one-process run to reach sign-off).
+Figures are from run r18 (commit ae69e88), the signed-off run, unless the
+row names another run (record r09 for release 1.0).
 
 | Target | Specification | Measured |
 |---|---|---|
-| Clock at SS, 5% OCV, 27 ps uncertainty | 891 ps, WNS >= 0 | -19.6 ps setup at SS on 14 accumulator write-data endpoints (r14); r09: -15.1 ps on 49 endpoints |
-| Hold, 8 ps uncertainty | >= 0 | -0.3 ps at FF on one scan input (r14); r09: -8.7 ps |
-| Shift mode at 10 ns | met | setup met at SS (r09: +5,494 ps), hold as in func |
+| Clock at SS, 5% OCV, 27 ps uncertainty | 891 ps, WNS >= 0 | +9.6 ps setup at SS (sign-off); r14: -19.6 ps, r09: -15.1 ps |
+| Hold, 8 ps uncertainty | >= 0 | +6.6 ps at FF (sign-off); r14: -0.3 ps, r09: -8.7 ps |
+| Shift mode at 10 ns | met | setup +5,535 ps at SS, hold as in func |
 | Latency, hit to assignment word | exactly 28 cycles | 28 minimum, 28 maximum (bench workload) |
 | Hit interval, sustained | one hit every 4 cycles | 4.0 cycles (bench workload) |
-| Size | about 50,000 cells | 49,032 synthesized, 60,947 placed with 1,794 hold buffers (r14); r09: 61,099 with 1,937; r07: 66,211 with 10,025 |
+| Size | about 50,000 cells | 49,650 synthesized, 58,946 placed with 1,489 hold buffers; r14: 60,947 with 1,794; r07: 66,211 with 10,025 |
 | Starting utilization | 54% | 54.1% planned |
 | Outline | 2:1 rectangle, die at most 25,962.4 um2 | die 225.72 x 115.02 um, core 221.40 x 110.70 um |
-| SLVT share | at most 32% of cells | 8.6% (own report, r14) |
-| Sinks of score and normalizer registers | at most 24, through buffers and inverters | largest 24, none over (own report, r14); r09: 7 over, largest 40 |
-| Per-stage balance | every stage within 180 ps of the slowest | 0 of 14 stages over (own report, r14) |
-| Clock insertion and skew at SS | 300 ps, 40 ps | 314.9 ps, 36.2 ps (own report, sign-off parasitics, r14); r09: 318.6 and 39.0 |
-| Clock slew, port skew | Liberty limits; within 44.55 ps of the mean | sign-off clocks check passes (r14) |
-| Slew, capacitance | Liberty limits | sign-off electrical check passes (r14) |
-| Static IR drop | 3% per rail | sign-off ir check passes at 49.5 mW (r14); r09: 1.24% |
-| DRC, LVS | clean | 0 router violations; deck DRC and LVS pass (r14) |
-| RTL against the final netlist | proved | register match and equivalence pass (r14) |
-| Scan shift, scan enable timing, four-state run | every chain flushes, scan_en met at SS and FF, no unknown control output | scan_en met on 7,678 endpoints and four-state passes (r14); the chain trace fails on chain 3 (r14, see "Open items") |
+| SLVT share | at most 32% of cells | 5.6% (own report) |
+| Sinks of score and normalizer registers | at most 24, through buffers and inverters | largest 24, none over (own report); r09: 7 over, largest 40 |
+| Per-stage balance | every stage within 180 ps of the slowest | 0 of 14 stages over (own report) |
+| Clock insertion and skew at SS | 300 ps, 40 ps | 283.9 ps, 39.4 ps (own report, sign-off parasitics); r14: 314.9 and 36.2 |
+| Clock slew, port skew | Liberty limits; within 44.55 ps of the mean | sign-off clocks check passes; worst port register 17.7 ps from the mean at SS (own report) |
+| Slew, capacitance | Liberty limits | sign-off electrical check passes |
+| Static IR drop | 3% per rail | 1.22% VDD, 1.12% VSS at 48.3 mW (sign-off ir check) |
+| DRC, LVS | clean | 0 router violations; deck DRC and LVS pass |
+| RTL against the final netlist | proved | register match and equivalence pass |
+| Scan shift, scan enable timing, four-state run | every chain flushes, scan_en met at SS and FF, no unknown control output | all 8 chains flush 958 bits with none wrong; scan_en met on 7,701 endpoints; four-state passes |
 | Mutants (bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; both survivors fail `make memory-enable` |
 | Coverage (bench) | 90% lines and branches | 100% lines, 100% branches |
 
@@ -126,35 +131,33 @@ at once.
 
 ## Open items
 
-- Setup at SS, -19.6 ps on 14 endpoints (-126 ps in all), all on the
-  accumulator memories' write data (run r14). The path runs from the bank
-  select through the 32-bit energy sum, which ABC's area recovery turns into
-  a ripple carry (10 MAJx2 cells in a row), into a memory input with 50 ps
-  of setup. Clocking those memories later cost more in hold buffers than it
-  gave (run r11b), and a lower ABC delay target left the netlist unchanged
-  (r11c). The ECO's setup repair stops on RSZ-0074 (a net whose global route
-  reaches 2 of its 10 pins) and then only swaps Vt and sizes. Keeping the
-  carry tree through ABC is the next step.
-- Hold at FF, -0.3 ps on u_cluster_stream.output_shift[63]_reg/SI (run
-  r14): the ECO repaired it to +5.0 ps and its full reroute took 5.3 ps.
-- The reset paths of run r09 (-15.1 ps) are closed: hold repair had put its
-  buffers for the reset's port register on the reset port net, in front of
-  all 150 reset sinks; the net is now passed over (run r11a, r14).
-- The ECO stage runs one round. Its second round crashed inside OpenROAD's
-  repair (UnbufferMove) in run r14, so run r14 reached sign-off only by
-  hand, and no clean one-process run after r09 reached sign-off.
-- Clock insertion 314.9 ps at SS against the plan's 300 ps. The balancing
-  brings every branch up to the latest one, and three tree-builder variants
-  did not shorten the latest branch (run r08).
-- Scan chain trace, run r14: where the regrouping gave a flop a new
-  predecessor, its scan input could hang on one of the predecessor's clones,
-  which then stands in the chain in the register's place, and the trace
-  failed on chain 3 (u_score.score_shift15[3]_reg). The chain still shifts
-  (a clone holds its register's value), but it is not the listed chain. The
-  flow now hangs a moved scan input on the predecessor register itself; the
-  tree stage was rerun with it, and no full run has checked it yet.
+Nothing is on the pending list, and every own check passes in run r18.
+What is still weak or unmeasured:
+
+- Margins are thin. Setup at SS keeps 9.6 ps and hold at FF 6.6 ps; the
+  clock skew at SS is 39.4 ps against its 40 ps limit. A change of placement
+  moves these by several ps (run r15, on an earlier commit, missed setup by
+  1.6 ps).
+- The ECO's setup repair stops on RSZ-0074 (a net whose global route reaches
+  only some of its pins; runs r12, r13, r15) and then only swaps Vt and
+  sizes. Run r18 needed no setup repair. Reading placement estimates before
+  the extraction did not avoid it (record r15a).
+  The ECO runs one round, since its second round crashed in OpenROAD's
+  UnbufferMove in run r14.
+- The ECO reroutes the whole design, which moved hold at FF by up to 8.3 ps
+  from the repaired figure (runs r11a, r14); its hold margin is 9 ps for
+  that reason, and in run r18 the reroute took 2.4 ps (9.0 to 6.6 ps).
+- The cluster stream's pick (u_cluster_stream.pending to shift_30) is a
+  chain of 12 AND cells from ABC; mapped with the carry-tree script it was
+  138 ps shorter without wires (record r15a), but it is not in the flow.
+- What the sign-off proves is bounded by its own notes in run r18: paths
+  through the SRAMs rest on typical-only timing views, the deck DRC ran on
+  56 of the die's 276 windows, equivalence and the register match compare
+  with scan_en = 0 only, and 540 of 23,097 register-match points rest on
+  20,000 random cycles rather than a proof.
 - The lock check is not applicable in a checkout without the locked copy
-  beside it, as in the r06 and r07 checkouts; it passed in r09.
+  beside it, as in the r06 and r07 checkouts; it passed in r09, r15, r16
+  and r18.
 - Two mutants survive the sign-off mutants check: the stream's memory read
   enable stuck at 1 while the stream is idle, and the reset of the
   accumulator's read flag at stage 27. Each only adds accumulator memory
