@@ -65,7 +65,7 @@ ci: model-test mutants memory-enable place check-floorplan early
 
 # Full sign-off from a clean checkout: the sign-off command, then the project's own checks.
 # Every step runs even when an earlier one fails, and the target fails if any did.
-OWN_CHECKS := memory-enable check-floorplan stage-report clock-report vt-report fanout-report hold-report hold-step scan-en-timing scan-shift four-state
+OWN_CHECKS := memory-enable check-floorplan stage-report clock-report vt-report fanout-report hold-report hold-step scan-en-timing scan-shift four-state clone-report
 
 signoff: gds
 	status=0; \

@@ -519,6 +519,28 @@ resistances, gives 163 mW and a drop of 5.04% on VDD and 4.91% on VSS
 (run r18). Activity above the workload's has not been analysed with the
 sign-off method.
 
+Pipeline stages and register cloning
+------------------------------------
+
+The hit pipeline has 14 stages with registers, and the per-stage report gives
+each stage's worst setup slack at SS on the sign-off parasitics. In run r18 the
+slowest stage, the embedding products, has 9.6 ps, and the fastest, the key
+rounding, has 114.9 ps, so no stage is more than 180 ps faster than the
+slowest. The report of run r18 is kept with the run records as
+``runs/r18_stage_report.rpt``, written by ``make stage-report``.
+
+The placement stage clones the 37 registers of the score array and the
+normalizer that drive more than 24 sinks, giving 272 drivers. Its own report
+gives each driver's worst setup slack over its loads before cloning and right
+after it, with placement parasitics and with the new drivers still unsized,
+so the second column is worse on most rows (70 drivers negative before, 101
+after). ``make clone-report`` adds the same driver's loads on the routed
+database at SS with the sign-off parasitics. In run r18 every driver's loads
+have positive slack there, the worst 28.9 ps and the median 98.5 ps. For
+example, ``u_normalizer.maximum[0]_reg`` has 14.3 ps before cloning, -131.7 ps
+right after it and 47.0 ps signed off. The report of run r18 is kept as
+``runs/r18_clone_report.rpt``.
+
 Hand-off views
 --------------
 

@@ -121,6 +121,20 @@ vt-report: $(VT_REPORT_ODB) $(FLOW_DIR)/vt_report.tcl
 	REPORT_ODB=$(VT_REPORT_ODB) $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/vt_report.tcl 2>&1 | tee $(FLOW_LOGS)/vt_report.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
+# Cloned registers' loads on the routed database, at SS with the sign-off
+# parasitics, beside the clone stage's own figures
+CLONE_REPORT_ODB  ?= $(FINAL_ODB)
+CLONE_REPORT_SPEF ?= build/signoff/kingcup_clu/parasitics/SS.spef
+.PHONY: clone-report
+clone-report: $(FLOW_DIR)/clone_report.tcl
+	mkdir -p $(FLOW_LOGS)
+	test -s $(CLONE_REPORT_SPEF) || { echo "clone report: $(CLONE_REPORT_SPEF) missing"; exit 1; }
+	CLONE_REPORT_ODB=$(CLONE_REPORT_ODB) CLONE_REPORT_SPEF=$(CLONE_REPORT_SPEF) CLONE_REPORT_IN=$(FLOW_REPORTS)/clone.rpt \
+	  CLONE_REPORT_OUT=$(FLOW_REPORTS)/clone_signoff.rpt \
+	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/clone_report.tcl > $(FLOW_LOGS)/clone_report.log 2>&1 || \
+	  { tail -5 $(FLOW_LOGS)/clone_report.log; exit 1; }
+	grep "^clone report" $(FLOW_LOGS)/clone_report.log
+
 # Hand-off views: abstract LEF, a timing model and the register clock
 # arrival per corner from the sign-off parasitics and the constraints of both
 # modes as read at that corner, each corner and mode in a session of its own,

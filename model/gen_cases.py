@@ -820,6 +820,27 @@ def build_shift_swap(s):
     s.goals = ["stream_full"] + [f"output_shift_{n}" for n in range(5, 10)]
 
 
+def showing_features(s, region, alternatives, tries=4000):
+    """Features, few as possible, that together show every alternative set of
+    region registers against the region's present registers."""
+    rng = s.rng
+    chosen = []
+    missing = list(alternatives)
+    while missing:
+        wanted = missing[0]
+        for _ in range(tries):
+            scale = rng.choice([2, 8, 32, 128])
+            f = [rng.randint(-scale, scale - 1) for _ in range(4)]
+            if s.predict(region, f) != s.predict(region, f, regs=wanted):
+                break
+        else:
+            raise GeneratorError(f"{s.name}: no hit in region {region} shows the registers {wanted}")
+        chosen.append(f)
+        result = s.predict(region, f)
+        missing = [regs for regs in missing if s.predict(region, f, regs=regs) == result]
+    return chosen
+
+
 def build_reset_mid(s):
     rng = s.rng
     regions = range(3)
@@ -966,6 +987,36 @@ def build_reset_mid(s):
         s.sensitive(f"the {name} word written 24 cycles before the reset is lost",
                     {lane7: retarget(s.words[lane7], NO_TARGET)}, [c + 28 for c in checked])
         s.idle(60)
+
+    # Region registers of all 16 regions cleared by a reset
+    # Every field is loaded nonzero and no region is written after the reset.
+    # The tie layout keeps every stage off its limits at zero shifts, so a
+    # stale field, or one field with a single bit set, changes some hit.
+    weight_words, query_words = tie_region()
+    stale = []
+    for region in range(REGIONS):
+        regs = {name: rng.randint(1, 15)
+                for name in ("embed_shift", "key_shift", "score_shift", "output_shift")}
+        regs["threshold"] = 255
+        stale.append(regs)
+        s.load_region(region, weight_words, query_words, regs)
+    s.idle(24)
+    s.reset()
+
+    # Sums stay below 2^18 at s_o = 0, so any output shift shows in the stream
+    for region in range(REGIONS):
+        cleared = s.regs[region]
+        alternatives = []
+        for name in ("embed_shift", "key_shift", "score_shift"):
+            alternatives += [dict(cleared, **{name: value})
+                             for value in (1, 2, 4, 8, stale[region][name])]
+        alternatives += [dict(cleared, threshold=value) for value in (32, 64, 128, 255)]
+        for f in showing_features(s, region, alternatives):
+            s.hit(region, f, energy=rng.randint(16, 255), x=rng.randint(1, 63),
+                  y=rng.randint(1, 63))
+    s.end()
+    s.idle(60)
+
     s.goals = ["reset_mid_collection", "reset_mid_event", "reset_discards_cluster_words",
                "reset_discards_assignment_words", "reset_after_recent_lane7",
                "word_during_reset", "lane7_incomplete"]
@@ -1135,6 +1186,52 @@ def step_shows(scores, slots, step):
                for j in slots)
 
 
+def embed_round_region():
+    """Contents where a_i = 32767 - 128 * (f0 + f1 + f2) + f3 in every row,
+    k_i = 16 * e_i at zero key shift, and slot q < 8 scores k_q."""
+    embed = [[-128, -128, -128, 1] for _ in range(8)]
+    key = [[16 * int(i == j) for j in range(8)] for i in range(8)]
+    query = [[int(q == d) for d in range(8)] for q in range(SLOTS)]
+    return pack_weights(embed, key, [32767] * 8, [0] * 8), pack_queries(query)
+
+
+def embed_features(target):
+    """Features that give a_i = target in the embedding rounding region, or
+    None when the target is out of reach."""
+    offset = target - 32767
+    steps = (offset + 64) // 128
+    if not -384 <= -steps <= 381:
+        return None
+    features = []
+    remaining = -steps
+    for _ in range(3):
+        part = max(-128, min(remaining, 127))
+        features.append(part)
+        remaining -= part
+    return features + [offset - 128 * steps]
+
+
+def embed_rounding_shows(s, region, f):
+    """True when setting the rounded embedding of any row pair i, i + 4, or of
+    all rows, to the other neighbour of a_i / 2^s changes the hit's result."""
+    weights, queries, regs = s.region_config(region)
+    embed, key, embed_bias, key_bias = weights
+    slot, confidence, _, details = score_hit(f, weights, queries, regs)
+    rounded = details["e"][0]
+    floor = (embed_bias[0] + sum(embed[0][j] * f[j] for j in range(4))) >> regs["embed_shift"]
+    other = floor + 1 if rounded == floor else floor
+
+    # The embedding enters directly as the bias of zero weights at shift 0
+    direct = dict(regs, embed_shift=0)
+    zero_embed = [[0] * 4 for _ in range(8)]
+    for rows in [(i, i + 4) for i in range(4)] + [tuple(range(8))]:
+        e = [other if i in rows else rounded for i in range(8)]
+        changed = score_hit([0] * 4, (zero_embed, key, e, key_bias), queries, direct)[:2]
+        if changed == (slot, confidence):
+            return False
+    return True
+
+
 def build_saturation(s):
     rng = s.rng
     extremes = [-128, -127, -1, 0, 1, 126, 127]
@@ -1269,6 +1366,48 @@ def build_saturation(s):
             planned += [sticky_hit(shift, low_bit, tested) for tested in (even_slots, odd_slots)]
         for n, f in enumerate(planned):
             s.hit(6, f, last=n == len(planned) - 1)
+    s.idle(60)
+
+    # Clipped table weights in every slot
+    # Eight slots score 64 or more below the other eight, so S = 8 * 255 + 8
+    # = 2048 lies on a step of the reciprocal table, and one clipped weight
+    # read as anything but 1 moves the confidence.
+    s.write_regs(6, dict(regs, score_shift=0))
+    pairs = [pair for top, low in ((127, 63), (127, 64), (127, 0), (127, -128), (0, -64), (-64, -128))
+             for pair in ((top, low), (low, top))]
+    for n, pair in enumerate(pairs):
+        f = tie_features(*pair)
+        total = score_hit(f, *s.region_config(6))[3]["total"]
+        if total != 2048:
+            raise GeneratorError(f"saturation: scores {pair} give S = {total}")
+        s.hit(6, f, last=n == len(pairs) - 1)
+    s.idle(60)
+
+    # Embedding rounding at every shift
+    # All eight rows see the same a_i, and each e_i sets slot i alone, so
+    # rounding any row pair i and i + 4 the wrong way moves the winner or the
+    # confidence. a_i takes exact ties, one below and one above them, and the
+    # tie plus each single lower bit, over quotients 0 to 2.
+    weight_words, query_words = embed_round_region()
+    regs = {"embed_shift": 1, "key_shift": 0, "score_shift": 0, "output_shift": 4, "threshold": 0}
+    s.load_region(7, weight_words, query_words, regs)
+    for shift in range(1, 16):
+        s.write_regs(7, dict(regs, embed_shift=shift))
+        half = 1 << (shift - 1)
+        planned = []
+        for quotient in range(3):
+            remainders = [half] if shift == 1 else [half - 1, half, half + 1]
+            if quotient % 2 == 0:
+                remainders += [half + (1 << bit) for bit in range(1, shift - 1)]
+            for remainder in remainders:
+                f = embed_features((quotient << shift) + remainder)
+                if f is not None:
+                    planned.append(f)
+        for n, f in enumerate(planned):
+            if not embed_rounding_shows(s, 7, f):
+                raise GeneratorError(f"saturation: embed rounding of {f} at shift {shift} "
+                                     "does not show")
+            s.hit(7, f, last=n == len(planned) - 1)
     s.idle(60)
     s.goals = [
         "embed_negative", "embed_clip", "embed_max", "embed_free", "embed_tie_even", "embed_tie_odd",

@@ -29,20 +29,22 @@ placed cells (run record r18).
 
 ## Release 1.1
 
-Release 1.1 is tagged `v1.1`, the first signed-off hand-off. Its build
-inputs are those of commit ae69e88, on which run r18 ran; the tagged commit
-adds only the run's records, the documents and the routed picture. It hands
-over what release 1.0 did, built and read back the same way, now with
-SIGNOFF PASS and an empty pending list: a hard macro of 225.72 x 115.02 um
-with 58,946 placed cells, the views of `make views` at SS, TT and FF, and
-the integration notes (*Kingcup-CLU integration notes*), whose figures are
-those of run r18.
+Release 1.1 is commit 1d70e5b, the first signed-off hand-off. Its build
+inputs are those of commit ae69e88, on which run r18 ran; the release commit
+adds only the run's records, the documents and the routed picture. The tag
+`v1.1` marks the same commit, but a clone does not carry tags, so the
+commits are what identify the release. It hands over what release 1.0 did,
+built and read back the same way, now with SIGNOFF PASS and an empty pending
+list: a hard macro of 225.72 x 115.02 um with 58,946 placed cells, the views
+of `make views` at SS, TT and FF, and the integration notes (*Kingcup-CLU
+integration notes*), whose figures are those of run r18.
 
 ## Release 1.0
 
-Release 1.0, superseded by release 1.1, is tagged `v1.0`. Its build inputs are those of commit 10aae8b,
-on which run r09 ran; the tagged commit adds only the run's records, the
-documents and the pending list. What it hands over:
+Release 1.0, superseded by release 1.1, is commit 4d770d9 (tag `v1.0`).
+Its build inputs are those of commit 10aae8b, on which run r09 ran; the
+release commit adds only the run's records, the documents and the pending
+list. What it hands over:
 
 - a routed, DRC- and LVS-clean hard macro of 225.72 x 115.02 um with 61,099
   placed cells, built by `make gds` from this repository alone;
@@ -152,7 +154,8 @@ What is still weak or unmeasured:
   138 ps shorter without wires (record r15a), but it is not in the flow.
 - What the sign-off proves is bounded by its own notes in run r18: paths
   through the SRAMs rest on typical-only timing views, the deck DRC ran on
-  56 of the die's 276 windows, equivalence and the register match compare
+  56 of the die's 276 windows (four more draws of 56 found nothing either,
+  record r18a), equivalence and the register match compare
   with scan_en = 0 only, and 540 of 23,097 register-match points rest on
   20,000 random cycles rather than a proof.
 - The lock check is not applicable in a checkout without the locked copy
@@ -167,3 +170,11 @@ What is still weak or unmeasured:
   `make memory-enable` runs every bench case with a monitor on the memory
   pins and fails on each mutant (all 11 runs with the first, `reset_mid`
   with the second). The design is left as it is (design review, finding 18).
+- Four more mutant draws (seeds 1 to 4, record r18a) left nine survivors.
+  New sections in the `reset_mid` and `saturation` cases catch six of them.
+  Three remain, and no bench that keeps to the interface can catch them:
+  the reset of `u_accumulator.valid_26` (the second reset edge clears what
+  the first let through), the hit meta buffer writing entry 3 while its
+  pointer rests there (the entry is read before the pointer can return),
+  and an out-of-range EXP table index, which Verilator reads as the right
+  byte.
