@@ -59,11 +59,14 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/fanout.mk
 include tb/memory_enable.mk
+include eco/eco1.mk
 
-# Continuous integration: function checks, flow through placement, early sign-off
-ci: model-test mutants memory-enable place check-floorplan early
+# Continuous integration: function checks, flow through placement, early sign-off,
+# and the patched model and bench of ECO 1
+ci: model-test mutants memory-enable place check-floorplan early eco1-cases eco1-bench
 
-# Full sign-off from a clean checkout: the sign-off command, then the project's own checks.
+# Full sign-off from a clean checkout: the sign-off command, then the project's own checks,
+# first for the base design and then for ECO 1 on its routed database.
 # Every step runs even when an earlier one fails, and the target fails if any did.
 OWN_CHECKS := memory-enable check-floorplan stage-report clock-report vt-report fanout-report hold-report hold-step scan-en-timing scan-shift four-state clone-report
 
@@ -78,9 +81,12 @@ signoff: gds
 	$(MAKE) --no-print-directory views || { echo "hand-off views failed"; status=1; }; \
 	$(MAKE) --no-print-directory views-check || { echo "hand-off views read-back failed"; status=1; }; \
 	$(MAKE) --no-print-directory layout-picture || { echo "layout picture failed"; status=1; }; \
+	$(MAKE) --no-print-directory eco1-signoff || { echo "eco1 sign-off failed"; status=1; }; \
+	$(MAKE) --no-print-directory eco1-checks || { echo "eco1 own checks failed"; status=1; }; \
+	$(MAKE) --no-print-directory eco1-views || { echo "eco1 hand-off views failed"; status=1; }; \
 	exit $$status
 
 clean:
-	rm -rf build/kingcup_clu build/signoff
+	rm -rf build/kingcup_clu build/eco1 build/signoff
 
 endif

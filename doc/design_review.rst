@@ -5,7 +5,10 @@ The plan was reviewed before any design work by three independent passes, each
 given only the customer's requirements and the plan: ordinary operation,
 limits and errors, and budgets. Findings 14 to 17 came from a second reading
 of the plan and the requirements after the first routed run, and finding 18
-from a mutant that the bench does not catch. Every finding below was worked through a
+from a mutant that the bench does not catch. Findings 19 to 24 came from an
+independent reading of the link-error clear of ECO 1 against the interface
+and the patched RTL, with a stand-alone simulation of the changed units.
+Every finding below was worked through a
 concrete case. The plan, and from it the specification, was changed for each
 accepted finding. The last column names the bench run (a ``+test=`` run of the
 top-level testbench) or the flow run that covers it.
@@ -193,3 +196,33 @@ top-level testbench) or the flow run that covers it.
        the mutant (memory 1 read at edge r + 2) and passes on the design.
        The sign-off mutants check still counts it as a survivor, because
        its testbench may not reach the memory pins.
+   * - 19
+     - A clear word in cycle 6, a hit accepted in 10, a hit dropped in 12, ``rst_n`` low in 20 and 21, and a hit in 22. The rule counted drops after the last clear word, so the hit in 22 would carry the flag. The design resets ``drop_seen`` in the reset, and so does the "Reset" section. A closing word before a reset likewise set the cut part for ever.
+     - serious
+     - Both parts of the rule count only drops and closing words after the last reset (Kingcup-CLU interface, "Link-error flag").
+     - bench run ``eco1/link_clear`` (a clear word right after a reset, and a drop after it) and the model's self-test
+   * - 20
+     - Event ends in 147 and 155 cut a stream whose closing word is in 190. A hit arrives in 180 and a clear word in 200. "Order" says that no word after a hit changes its result, whatever the target, but the clear word removes the cut part of that hit's assignment word in 208.
+     - major
+     - "Order" names the clear word's effect on the cut part as its one exception.
+     - bench run ``eco1/link_clear`` (assignment words of hits in flight around the clear word)
+   * - 21
+     - Query lanes 0 to 6 in cycles 10 to 34, a dropped target-3 word in 35 and lane 7 in 38. The sentence "a dropped word with target 3 clears nothing" reads as if the lane masks were kept, but the design clears both masks, as "Link timing" says for every dropped configuration word.
+     - major
+     - The sentence now says that a dropped target-3 word is handled like every dropped configuration word: it sets the flag and cancels the lane collection of both memories.
+     - bench runs ``eco1/link_clear`` and ``spacing`` (dropped target-3 words)
+   * - 22
+     - A closing word in cycle c + 1 and an assignment word in c + 1. The case table said "1 up to cycle c + 2", but the closing word is not yet before that assignment word, so its flag is 0.
+     - major
+     - The row reads "1 from the cycle after the closing word up to cycle c + 2".
+     - bench run ``eco1/link_clear`` (closing words in c, c + 1 and c + 2 with assignment words in c + 1 to c + 3)
+   * - 23
+     - The advice for a clean start said 28 cycles after the last hit and 36 after the last event end. A closing word comes 35 cycles after the event end that cuts its stream, so a clear word 34 cycles after it already clears it, and the 28 cycles were not a bound of anything.
+     - minor
+     - The advice gives 34 cycles after the last event end, with the reason.
+     - reasoning on the cut timing only, no bench run
+   * - 24
+     - The flag was said to stay set until a clear word, while an assignment word in cycle c + 24 still shows it. The clear word's lane, address and data bits were not said to be ignored, and the word type table called type 2 "one 32-bit lane".
+     - minor
+     - The text says that assignment words can still show the flag after a clear word, that the clear word's other bits are ignored, and type 2 is "a configuration word".
+     - bench run ``eco1/link_clear`` (clear words with lane, address and data bits set)

@@ -49,7 +49,7 @@ type     name                meaning
 =======  ==================  ===============================================
 0        hit                 a hit of the current event
 1        last hit            a hit, and the end of the current event
-2        configuration       one 32-bit lane of configuration
+2        configuration       a configuration word
 3        event end           the end of the current event, without a hit
 =======  ==================  ===============================================
 
@@ -79,7 +79,7 @@ bits          field      meaning
 ``[37:32]``   address    memory word address, or region number in ``[35:32]``
 ``[40:38]``   lane       lane 0 to 7 of a 256-bit memory word
 ``[42:41]``   target     0 query memory, 1 weight memory, 2 region registers,
-                         3 none (the word is accepted and has no effect)
+                         3 link-error clear (see "Link-error flag")
 ``[63:43]``   unused     ignored
 ============  =========  ===============================================
 
@@ -196,7 +196,9 @@ Order
 Words take effect in arrival order. A hit uses exactly the configuration
 written by the accepted words that arrived before it, and none written by
 words that arrive after it, whatever the target. Configuration words may be
-mixed with hits at the normal spacing.
+mixed with hits at the normal spacing. The link-error flag is the one
+exception: a clear word also removes the cut part from the assignment words
+of earlier hits, as given under "Link-error flag".
 
 The output shift of a region is applied when the clusters of an event are
 streamed. An event's cluster words use the output shifts written by the words
@@ -259,10 +261,75 @@ bits          field            value
 ``[63:62]``   zero
 ============  ===============  ===========================================
 
-The link-error flag of an assignment word is 1 when, since the last reset,
-either a word was dropped in a cycle before the hit's arrival, or a cluster
-stream was cut and its closing word (see below) was on ``clu_data`` in a cycle
-before the assignment word's cycle.
+Link-error flag
+~~~~~~~~~~~~~~~
+
+The link-error flag tells the run control that words or clusters were lost.
+It is set by drops and by cut streams, and it is cleared by a reset or by a
+*clear word*, which is an accepted configuration word with target 3. The clear
+word's lane, address and data bits are ignored, and it changes no lane mask or
+register, so the chip can clear the flag at the start of a run without a
+reset and without reloading the region registers. Assignment words can still
+show the flag after a clear word, as given below. A dropped word with target 3
+is handled like every other dropped configuration word: it clears no flag, it
+sets the flag, and it cancels the lane collection of both memories.
+
+The flag of an assignment word is the OR of two parts, which are decided at
+different times. Let the hit arrive in cycle h, so that its assignment word is
+in cycle a = h + 28, and let the clear words arrive in cycles c.
+
+* The drop part is decided when the hit arrives. It is 1 when a word was
+  dropped in a cycle before h and after both the last reset and the last
+  clear word that arrived before h. Drops and clear words count in arrival
+  order.
+* The cut part is decided in cycle a. It is 1 when a cut stream's closing word
+  was on ``clu_data`` in a cycle w before a and after the last reset, and no
+  clear word arrived in a cycle c with w <= c + 1 and c + 3 <= a.
+
+Put the other way round, a clear word in cycle c removes the cut part from the
+assignment words of cycle c + 3 and later, for every closing word up to cycle
+c + 1. A closing word in cycle c + 2 or later sets the cut part again from the
+cycle after it. The clear word itself is an accepted word for the spacing
+rule, so the words in cycles c + 1 to c + 3 are dropped and set the flag again,
+and the first word that can be accepted after it arrives in cycle c + 4.
+
+Some cases, each with one clear word in cycle c and no reset in between:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - link-error flag
+   * - a hit in cycle c + 4, with no drop and no cut after the clear word
+     - 0
+   * - a hit in cycle c + 4, after a word dropped in cycle c + 1, c + 2 or c + 3
+     - 1
+   * - a hit in cycle c - 4, after a word dropped in cycle c - 7 (its assignment word is in cycle c + 24)
+     - 1
+   * - a hit in cycle c + 4, after words dropped in cycles c - 3 to c - 1, with no cut
+     - 0
+   * - assignment words around the clear word when the only cause is a closing word in cycle c + 1 or earlier
+     - 1 from the cycle after the closing word up to cycle c + 2, 0 from cycle c + 3
+   * - assignment words around the clear word when the only cause is a closing word in cycle c + 2
+     - 0 up to cycle c + 2, 1 from cycle c + 3
+   * - a clear word while a stream is sent, and the stream is not cut
+     - the cluster words are unchanged
+   * - a clear word while a stream is sent, and a later event end cuts the stream with its closing word in cycle w
+     - 1 from cycle w + 1
+   * - a hit after a target-3 word that was dropped
+     - 1, as after every drop
+   * - a hit after a clear word that was the first word after a reset
+     - 0, as without the clear word
+
+The assignment words of hits that arrived before the clear word keep the drop
+part that they found on arrival, while their cut part follows the clear from
+cycle c + 3. A closing word comes 35 cycles after the event end that cuts its stream, so a
+run control that wants a clean start sends the clear word at least 34 cycles
+after the last event end of the previous run. The next word follows at least
+4 cycles after the clear word.
+
+Release 1.1 (the frozen design before the link-error clear) accepts a target-3
+word and ignores it.
 
 Accumulation
 ------------

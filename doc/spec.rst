@@ -180,6 +180,35 @@ cycle r, the accesses up to edge r + 1 still belong to words from before the
 reset, whose results are dropped, and from edge r + 2 both enables stay low
 until words that arrived after the reset reach the accumulator.
 
+Link-error flag
+---------------
+
+The flag that assignment words carry in bit 61 comes from two registers that
+are set at different points of the pipeline. ``drop_seen`` in the link
+receiver is set by every dropped word and copied into each accepted hit at
+stage 1, so a hit carries the drops that came before it. ``cut_error`` in the
+cluster stream is set by each closing word and read by the assignment output
+register, so it reaches every assignment word that leaves after the cut.
+
+From release 1.2 an accepted configuration word with target 3 clears both
+registers. The link receiver decodes the word at stage 0, one cycle after it
+arrives, and the clear reaches both registers in the same edge. A drop and a
+clear cannot meet in one edge, because every word is either accepted or
+dropped, and a closing word that is loaded in the clear's edge wins over the
+clear. Because the two registers are read at different stages, the clear
+acts on the drop part at the hit's arrival and on the cut part at the
+assignment word's own cycle. The exact rule, with the cycle offsets that
+follow from it, is given in the interface document ("Link-error flag"). A rule
+that acted at one point for both parts would need a 26-stage delay line, so
+the change adds gates and no register.
+
+The change was made as an ECO on the signed-off database of release 1.1. The
+RTL change is kept as a patch beside the ECO script, and the script adds six
+gates in free sites next to the logic that they join: a NOR2 and an AND2 at
+the port registers for the word type and the high target bit, a NAND3 that
+adds ``rx_accept`` and the low target bit, an inverter, and one mask gate in
+front of each flag's own state input.
+
 Configuration order
 -------------------
 
@@ -358,14 +387,38 @@ such as a mutant copy.
    * - ``reset_mid``
      - reset in mid-traffic, a word in the first cycle after reset, hits
        before and after the region registers are reloaded, resets inside
-       and exactly at the end of the 24 cycles after a lane 7 word
+       and exactly at the end of the 24 cycles after a lane 7 word, and
+       hits in all 16 regions after a reset that must clear every region
+       register
    * - ``reset_random``
      - resets of minimum length at random points of random traffic
    * - ``saturation``
-     - every rounding and saturation bound, ties and extreme sums
+     - every rounding and saturation bound, ties and extreme sums, the
+       embedding rounding at every shift from 1 to 15 (ties, ties plus and
+       minus one, ties plus each lower bit), clipped table weights in every
+       slot
    * - ``random``
      - long random mixed traffic
    * - ``frame_ends``
      - a full event of 126 clusters and a one-hit event that keep to the
        frame rule (no cluster lost), then the same pair with the one hit
        marked type 1 (the stream is cut)
+
+From release 1.2 the ECO's bench runs the patched RTL with the patched
+testbench and model. Its design file lists the same runs, with three of them
+(``random``, ``reset_random`` and ``shift_swap``) taken from
+``tests/cases/eco1/``, because their filler words with target 3 now clear the
+flag, and one more run:
+
+.. list-table:: ECO 1 bench run
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - ``eco1/link_clear``
+     - clear words in mid-traffic with hits in flight, a hit in the first
+       cycle after the clear word (c + 4), drops 1 to 4 cycles before and
+       1 to 3 after a clear word, a clear word while a stream is sent and
+       while one is cut, closing words in c, c + 1 and c + 2, a dropped
+       target-3 word, and clear words right after a reset
