@@ -15,6 +15,34 @@ run: one ``make signoff`` in a fresh clone, in one process, with SIGNOFF PASS
 and every own check passing. Every table names its run. The hand-off views
 are those that run wrote and read back.
 
+Release 1.2 adds the link-error clear (*Kingcup-CLU interface*, "Link-error
+flag") as an ECO on the signed-off database of release 1.1. The ECO adds six
+gates and moves no cell, and the pins, the outline, the clock tree and the
+placement are those of release 1.1. Every figure of these notes that comes
+from run r18 therefore holds for release 1.2 as well, with the exceptions
+that this section gives. Run r19 rebuilt the release 1.1 database with the
+same figures as r18 and made and signed off the ECO on it.
+
+.. list-table:: What changes for the chip with release 1.2 (run r19)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.2
+   * - function
+     - a configuration word with target 3 clears the link-error flag
+   * - views
+     - written by ``make eco1-views`` into ``build/eco1/views/`` from the ECO
+       database, with the same files as release 1.1 and read back with no
+       failure at SS, TT and FF
+   * - timing
+     - setup +9.7 ps at SS and hold +6.6 ps at FF (sign-off), against
+       +9.6 ps and +6.6 ps for release 1.1
+   * - cells
+     - 58,952 placed cells, six more than release 1.1
+   * - clock
+     - insertion 283.9 ps and skew 39.4 ps at SS, as in release 1.1
+
 Outline and pins
 ----------------
 

@@ -14,3 +14,18 @@ kingcup_clu,setup_slack_ns,0.009614
 kingcup_clu,synth_cells,49650
 kingcup_clu,timed_endpoints,31918
 kingcup_clu,wire_length_um,283789
+kingcup_clu_eco1,bench_hit_interval_cycles,4
+kingcup_clu_eco1,bench_latency_max_cycles,28
+kingcup_clu_eco1,bench_latency_min_cycles,28
+kingcup_clu_eco1,cell_area_um2,8547.61
+kingcup_clu_eco1,core_area_um2,24509
+kingcup_clu_eco1,die_area_um2,25962.3
+kingcup_clu_eco1,excepted_endpoints,0
+kingcup_clu_eco1,exceptions,2
+kingcup_clu_eco1,hold_slack_ns,0.006575
+kingcup_clu_eco1,period_ns,0.891
+kingcup_clu_eco1,power_mw,48.3461
+kingcup_clu_eco1,setup_slack_ns,0.009741
+kingcup_clu_eco1,synth_cells,49574
+kingcup_clu_eco1,timed_endpoints,31918
+kingcup_clu_eco1,wire_length_um,284005

@@ -210,3 +210,33 @@ otherwise. Each run has a short record beside this table.
      - 0 router violations; deck DRC passes
      - 8,547.0
      - 58,946
+   * - r18a
+     - 1d70e5b (r18's build)
+     - ``signoff run --only drc,mutants --seed 1..4`` on r18's build: no DRC marker, nine new survivors, six caught by new cases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in 4 x 56 windows
+     - n/a
+     - n/a
+   * - r18b
+     - scripts of 229ac02, on r18's database
+     - ECO 1 trials: first trial -7.4 ps setup from a long stub on a port register; second, with the decode at the port registers, met
+     - +9.7 (OpenROAD extraction)
+     - 0
+     - +6.6 at FF
+     - n/a
+     - 0 router violations
+     - 8,547.6
+     - 58,952
+   * - r19
+     - 229ac02
+     - ``make signoff``, one process: SIGNOFF PASS for the base and for ECO 1, every own check passes on both (release 1.2)
+     - +9.6 base, +9.7 ECO 1 (sign-off)
+     - 0
+     - +6.6 at FF, both (sign-off)
+     - 0
+     - 0 router violations; deck DRC passes, both
+     - 8,547.0 base, 8,547.6 ECO 1
+     - 58,946 base, 58,952 ECO 1

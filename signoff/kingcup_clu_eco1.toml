@@ -25,8 +25,9 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # in both polarities, and an AND2 and an OR2 mask the two flags' state. Seven
 # existing nets change their pins (the three port register outputs, the low
 # target bit, the word gate enable and the two state nets that the masks now
-# stand in), and six nets are new. One more cell and one more net are allowed,
-# for a buffer should timing need one.
+# stand in), and six nets are new. One more cell and one more net are allowed:
+# the router may move a neighbour's wire (net14429 beside the port registers,
+# in the trial on run r18's database), and timing may need a buffer.
 [[goal]]
 figure = "cells_added"
 max = 7

@@ -8,14 +8,21 @@ energy sums of every touched cluster when an event ends. It is one flat ASAP7
 hard macro, `kingcup_clu`, at 891 ps (1.122 GHz), with about 50,000 cells and
 four SRAM macros. The chip carries 24 copies.
 
-![Routed design, run r18](doc/images/routed.png)
+![Routed design, run r19 (release 1.2)](doc/images/routed.png)
 
-The picture is the routed design of run r18 (signal and supply wiring on
+The picture is the routed ECO 1 design of run r19 (signal and supply wiring on
 M2 to M7 by colour over the cell outlines): the weight and query memories
 (left) and the two accumulator banks (right) stand against the north edge,
 hits enter on the west edge and results leave on the east edge.
 
-**Status: signed off.** Run r18 is one `make signoff SIGNOFF_ARGS=--record`
+**Status: signed off, release 1.2.** Run r19 is one `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit 229ac02, in one process.
+It rebuilt the release 1.1 database with the figures of run r18 below, and
+then ECO 1, the link-error clear, on that database. The sign-off command gives
+SIGNOFF PASS for both, and every own check passes on both databases (release
+1.2 below).
+
+Run r18 is one `make signoff SIGNOFF_ARGS=--record`
 in a fresh clone of commit ae69e88, in one process, and the sign-off command
 gives SIGNOFF PASS with an empty pending list: setup +9.6 ps at SS, hold
 +6.6 ps at FF, clocks, electrical, DRC, LVS, IR drop, equivalence, the
@@ -26,6 +33,45 @@ share, scan-enable timing, the scan chain trace, the four-state run, the
 floorplan and scan check, the memory-enable check and the hand-off views'
 read-back at every corner. The design carries 1,489 hold buffers in 58,946
 placed cells (run record r18).
+
+## Release 1.2 (ECO 1)
+
+Release 1.2 adds one function as an ECO on the signed-off database of
+release 1.1: an accepted configuration word with target 3 clears the sticky
+link-error flag, so the chip can clear it at the start of a run without a
+reset (*Kingcup-CLU interface*, "Link-error flag"). The frozen design's
+sources and scripts are unchanged, so `make` still rebuilds the release 1.1
+database. The RTL, model and testbench changes are patches in `eco/` that
+make applies to a copy under `build/eco1/src`, and `eco/eco1_edit.tcl` adds
+six gates to `build/kingcup_clu/final.odb` in free sites beside the logic
+that they join, moving no cell. Only the touched nets are routed again, over
+the kept wiring. The ECO has its own sign-off configuration,
+`signoff/kingcup_clu_eco1.toml`, with the same limits, a frozen table
+against the release 1.1 database and its own goals.
+
+Release 1.2's build inputs are those of commit 229ac02, on which run r19
+ran (one `make signoff SIGNOFF_ARGS=--record` in a fresh clone, in one
+process, which builds and signs off both the base design and the ECO). The
+release commit adds only run r19's records and sign-off figures, the
+documents, the routed picture and a comment in the ECO's configuration. The hand-off views are those of `make eco1-views`, built from
+the ECO database in `build/eco1/views/`. The pins, the outline, the clock tree
+and every placed cell are those of release 1.1, so a chip floorplan made for
+release 1.1 takes release 1.2 as it is; only the netlist, the timing models,
+the SPEF and the GDS change.
+
+| Target | Base design (release 1.1 database), run r19 | ECO 1 (release 1.2), run r19 |
+|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, frozen table passes |
+| Setup at SS, 891 ps | +9.6 ps | +9.7 ps |
+| Hold at FF | +6.6 ps | +6.6 ps |
+| Cells added, removed, resized, moved | n/a | 6, 0, 0, 0 (goals: at most 7, 0, any, 0) |
+| Nets routed again | n/a | 14: the 13 that the gates need and one neighbour the router moved (goal: at most 14) |
+| Placed cells, cell area | 58,946, 8,547.0 um2 | 58,952, 8,547.6 um2 |
+| Power, IR drop | 48.3 mW, 1.22% | 48.3 mW, 1.22% |
+| Clock insertion and skew at SS | 283.9 ps, 39.4 ps | 283.9 ps, 39.4 ps |
+| Equivalence | with the release 1.1 RTL | with the patched RTL, resynthesised |
+| Bench, mutants | 11 runs; 29 of 30, 19 of 20 | 12 runs (4 from `tests/cases/eco1/`); 29 of 30, 19 of 20 |
+| Own checks | all pass | all pass: scan trace, four-state, clock and port skew, fanout, per-stage report, Vt, scan_en timing, memory enable, floorplan, views read back at SS, TT and FF |
 
 ## Release 1.1
 
@@ -108,6 +154,9 @@ row names another run (record r09 for release 1.0).
 | `make place`, `make gds` | the flow through placement, and on through clock tree, global and detailed route, the timing ECO on extracted parasitics, fill and GDS, into `build/kingcup_clu/` |
 | `make check-floorplan`, `make stage-report`, `make clock-report`, `make vt-report`, `make fanout-report`, `make hold-report`, `make hold-step`, `make scan-en-timing`, `make scan-shift`, `make four-state` | the project's own checks and reports for what the sign-off command does not measure |
 | `make views`, `make views-check`, `make layout-picture` | abstract LEF, a timing model, the SDC of both modes, SPEF and the mean register clock arrival for SS, TT and FF (each corner in a session of its own), netlist and GDS in `build/kingcup_clu/views/`; their read-back as an integrator would; the routed picture |
+| `make eco1-src`, `make eco1-cases`, `make eco1-bench` | ECO 1's patched sources in `build/eco1/src`, its model self-test and case check, and its bench on the patched RTL |
+| `make eco1`, `make eco1-gds`, `make eco1-signoff`, `make eco1-checks`, `make eco1-views` | ECO 1 on the routed database (edit, route of the touched nets, timing, fill) into `build/eco1/`, its GDS, its sign-off, the own checks and the hand-off views on it |
+| `make clone-report` | each cloned register's loads at SS with the sign-off parasitics, beside the clone stage's own figures |
 | `make synth-sizes` | cell counts at `KEY_DIMS` 2 and 4 |
 | `make tables`, `make cases` | regenerate the ROM package and the bench cases from the model |
 
@@ -125,16 +174,34 @@ at once.
 | `rtl/` | SystemVerilog, one module per file; `kingcup_tables_pkg.sv` is generated |
 | `model/` | Python reference model, table and case generators |
 | `tb/` | self-checking testbench and the SRAM behavioural models |
-| `tests/cases/` | bench stimulus and expected words, generated by the model |
+| `tests/cases/` | bench stimulus and expected words, generated by the model; `eco1/` holds those of the patched model that differ |
 | `constraints/` | SDC for the functional and shift modes, and the flow's own |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
-| `signoff/` | sign-off configuration and the locked limits |
+| `eco/` | ECO 1: its patches, scripts, make rules and design file |
+| `signoff/` | sign-off configurations of the base design and of ECO 1, and the locked limits |
 | `runs/` | table of runs, a record of each, and the sign-off figures |
 
 ## Open items
 
-Nothing is on the pending list, and every own check passes in run r18.
-What is still weak or unmeasured:
+Nothing is on either pending list, and every own check passes on both
+databases in run r19. What is still weak or unmeasured:
+
+- ECO 1 used its whole margin of routed nets: 14 against a goal of 14, one
+  of them a neighbour (net14429) that the router moved although the edit did
+  not touch it. The first trial on run r18's database rerouted exactly the 12
+  nets that its gates needed (record r18b).
+- ECO 1 has no scripted timing repair. Its timing stage stops on any
+  violation, since sizing or a hold buffer would move cells or pass the
+  cell goal. No path needed one (setup +253.8 ps and hold +49.3 ps through
+  the new gates on OpenROAD's extraction).
+- The assignment words of hits that arrive before a clear word keep the drop
+  part of the flag but lose the cut part from three cycles after it. This is
+  the smallest rule that the two existing flag registers allow, and the
+  interface states it, but a run control must wait 34 cycles after the last
+  event end for a clean start.
+- The memory enable check names each run's log after its plusargs, so the
+  ECO's own checks make a folder `run.test=eco1` for the runs of the
+  `tests/cases/eco1/` cases.
 
 - Margins are thin. Setup at SS keeps 9.6 ps and hold at FF 6.6 ps; the
   clock skew at SS is 39.4 ps against its 40 ps limit. A change of placement
