@@ -49,7 +49,8 @@ the kept wiring. The ECO has its own sign-off configuration,
 `signoff/kingcup_clu_eco1.toml`, with the same limits, a frozen table
 against the release 1.1 database and its own goals.
 
-Release 1.2's build inputs are those of commit 229ac02, on which run r19
+Release 1.2 is commit db290bb (tag `v1.2`). Its build inputs are those of
+commit 229ac02, on which run r19
 ran (one `make signoff SIGNOFF_ARGS=--record` in a fresh clone, in one
 process, which builds and signs off both the base design and the ECO). The
 release commit adds only run r19's records and sign-off figures, the
