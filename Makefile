@@ -24,7 +24,17 @@ build-lock:
 else
 
 PYTHON ?= python3
-CONFIG := signoff/kingcup_clu.toml
+
+# Design variant
+# The base is release 1.1's design, on which ECO 1 is made. VARIANT=compact
+# builds the compact derivative of release 2.0 from the settings in
+# flow/variants/compact.mk, in a build folder of its own.
+VARIANT ?= base
+ifneq ($(VARIANT),base)
+include flow/variants/$(VARIANT).mk
+endif
+CONFIG      ?= signoff/kingcup_clu.toml
+SIGNOFF_OUT ?= build/signoff/kingcup_clu
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?=
 
@@ -72,10 +82,10 @@ OWN_CHECKS := memory-enable check-floorplan stage-report clock-report vt-report 
 
 signoff: gds
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/kingcup_clu || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check STAGE_ODB=$(FINAL_ODB) STAGE_SPEF=build/signoff/kingcup_clu/parasitics/SS.spef \
-	    CLOCK_SPEF_DIR=build/signoff/kingcup_clu/parasitics \
+	  $(MAKE) --no-print-directory $$check STAGE_ODB=$(FINAL_ODB) STAGE_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	    CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
 	    || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory views || { echo "hand-off views failed"; status=1; }; \

@@ -124,7 +124,7 @@ vt-report: $(VT_REPORT_ODB) $(FLOW_DIR)/vt_report.tcl
 # Cloned registers' loads on the routed database, at SS with the sign-off
 # parasitics, beside the clone stage's own figures
 CLONE_REPORT_ODB  ?= $(FINAL_ODB)
-CLONE_REPORT_SPEF ?= build/signoff/kingcup_clu/parasitics/SS.spef
+CLONE_REPORT_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 .PHONY: clone-report
 clone-report: $(FLOW_DIR)/clone_report.tcl
 	mkdir -p $(FLOW_LOGS)
@@ -140,7 +140,7 @@ clone-report: $(FLOW_DIR)/clone_report.tcl
 # modes as read at that corner, each corner and mode in a session of its own,
 # with the netlist, SPEF and GDS beside them
 VIEWS_DIR     := $(FLOW_BUILD)/views
-VIEW_SPEF_DIR ?= build/signoff/kingcup_clu/parasitics
+VIEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 SHIFT_SDC     := constraints/kingcup_clu_shift.sdc
 export VIEWS_DIR
 

@@ -1,6 +1,6 @@
 # Placed design held to the floorplan and scan targets
 set check_odb   $::env(CHECK_ODB)
-set start_odb   $::env(SCAN_ODB)
+set start_odb   $::env(FLOORPLAN_START_ODB)
 set report_file $::env(REPORT_DIR)/check_floorplan.rpt
 file mkdir $::env(REPORT_DIR)
 
@@ -35,8 +35,9 @@ set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $start_odb
 set start_block [[$start_db getChip] getBlock]
 set utilization [expr {100.0 * [used_area $start_block] / [core_area $start_block]}]
-verdict [expr {$utilization >= 50.0 && $utilization <= 60.0}] \
-    [format "utilization at placement start %.1f %% (50 to 60)" $utilization]
+lassign $::env(FLOORPLAN_UTILIZATION) low high
+verdict [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "utilization at placement start %.1f %% (%g to %g)" $utilization $low $high]
 
 read_db $check_odb
 set block [ord::get_db_block]
@@ -120,10 +121,12 @@ if {[dict exists $boxes u_accum_mem0] && [dict exists $boxes u_accum_mem1]} {
     set second [dict get $boxes u_accum_mem1]
     set channel [expr {[microns_of $block [expr {[$second xMin] - [$first xMax]}]] - 2 * $halo}]
     set band [expr {[microns_of $block [expr {min([$first yMin], [$second yMin]) - [$core yMin]}]] - $halo}]
-    verdict [expr {$channel >= 20.0 && $channel <= 30.0}] \
-        [format "accumulator channel %.1f um between halos (20 to 30)" $channel]
-    verdict [expr {$band >= 16.0 && $band <= 26.0}] \
-        [format "band under the accumulators %.1f um below the halos (16 to 26)" $band]
+    lassign $::env(FLOORPLAN_CHANNEL) low high
+    verdict [expr {$channel >= $low && $channel <= $high}] \
+        [format "accumulator channel %.1f um between halos (%g to %g)" $channel $low $high]
+    lassign $::env(FLOORPLAN_BAND) low high
+    verdict [expr {$band >= $low && $band <= $high}] \
+        [format "band under the accumulators %.1f um below the halos (%g to %g)" $band $low $high]
 }
 
 # Pins
@@ -151,6 +154,107 @@ foreach {pattern edge layers} $edges {
     }
     verdict [expr {$count > 0 && ![llength $wrong]}] \
         "$count pins $pattern on the $edge edge on [join $layers {, }][expr {[llength $wrong] ? ", wrong: [lrange $wrong 0 3]" : ""}]"
+}
+
+# Data pin order
+# Along each edge the data pins keep release 1.1's order, read from the pin
+# table: west and east pins by y, south pins by x.
+if {$::env(PIN_ORDER_TABLE) ne ""} {
+    set table_order {}
+    set channel [open $::env(PIN_ORDER_TABLE)]
+    foreach line [split [read $channel] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        lassign $line name edge layer position
+        dict lappend table_order $edge [list $position $name]
+    }
+    close $channel
+    set placed_order {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        foreach edge [dict keys $table_order] {
+            if {[lsearch -exact -index 1 [dict get $table_order $edge] $name] < 0} continue
+            set position [expr {$edge eq "south" ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}]
+            dict lappend placed_order $edge [list $position $name]
+        }
+    }
+    dict for {edge entries} $table_order {
+        set wanted [lmap entry [lsort -real -index 0 $entries] {lindex $entry 1}]
+        set found [expr {[dict exists $placed_order $edge] ?
+            [lmap entry [lsort -integer -index 0 [dict get $placed_order $edge]] {lindex $entry 1}] : {}}]
+        set first ""
+        for {set i 0} {$i < [llength $wanted]} {incr i} {
+            if {[lindex $wanted $i] ne [lindex $found $i]} {
+                set first ", first difference at position $i: [lindex $found $i] where the table has [lindex $wanted $i]"
+                break
+            }
+        }
+        verdict [expr {$first eq "" && [llength $found] == [llength $wanted]}] \
+            "[llength $found] of [llength $wanted] $edge data pins in the order of the pin table$first"
+    }
+}
+
+# Spare cells
+# Each cluster holds the planned kinds, fixed, with every input on the
+# cluster's tie cell and every gate output open, and each standard cell of
+# the design has a cluster within the planned reach.
+if {[info exists ::env(SPARE_KINDS)] && $::env(SPARE_KINDS) ne ""} {
+    set reach [expr {round($::env(SPARE_REACH_UM) * [$block getDbUnitsPerMicron])}]
+    set clusters {}
+    set problems {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> index role]} continue
+        dict lappend clusters $index $inst
+        if {![$inst isFixed]} { lappend problems "[$inst getName] not fixed" }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isSupply]} continue
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {$role eq "tielo"} continue
+            if {[$iterm isInputSignal]} {
+                if {$role eq "flop" && $pin in {CLK SE SI}} continue
+                if {$net eq "NULL" || [$net getName] ne "spare_${index}_tie_lo"} {
+                    lappend problems "[$inst getName]/$pin not on its tie cell"
+                }
+            } elseif {$role ne "flop" && $net ne "NULL"} {
+                lappend problems "[$inst getName]/$pin drives [$net getName]"
+            }
+        }
+    }
+    set centers {}
+    dict for {index insts} $clusters {
+        set kinds [lsort [lmap inst $insts {regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}}]]
+        set planned [lsort [concat $::env(SPARE_KINDS) SDFHx1 TIELOx1]]
+        if {$kinds ne $planned} { lappend problems "cluster $index holds $kinds" }
+        set x0 [tcl::mathfunc::min {*}[lmap inst $insts {[$inst getBBox] xMin}]]
+        set x1 [tcl::mathfunc::max {*}[lmap inst $insts {[$inst getBBox] xMax}]]
+        set box [[lindex $insts 0] getBBox]
+        lappend centers [list [expr {($x0 + $x1) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    verdict [expr {[dict size $clusters] > 0 && ![llength $problems]}] \
+        "[dict size $clusters] spare clusters complete, fixed, tied and open[expr {[llength $problems] ? ", [llength $problems] problems, first [lrange $problems 0 2]" : ""}]"
+    set worst 0
+    set beyond 0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match spare_* [$inst getName]] ||
+            [regexp {^(TAPCELL|FILLER)} [$master getName]]} continue
+        incr cells
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest -1
+        foreach center $centers {
+            set distance [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
+            if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest > $worst} { set worst $nearest }
+        if {$nearest > $reach} { incr beyond }
+    }
+    verdict [expr {$cells > 0 && $beyond == 0}] \
+        [format "%d of %d cells beyond %.0f um of a spare cluster (worst %.1f um, x plus y)" \
+             $beyond $cells $::env(SPARE_REACH_UM) [microns_of $block $worst]]
 }
 
 # Routing layers

@@ -31,7 +31,7 @@ four-state: $(NETLIST) flow/four_state.py flow/scan_shift.py
 # scan_en against the shift clock at both corners, one session each
 # An empty SCAN_EN_SPEF_DIR estimates parasitics from placement.
 SCAN_EN_ODB      ?= $(FINAL_ODB)
-SCAN_EN_SPEF_DIR ?= build/signoff/kingcup_clu/parasitics
+SCAN_EN_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 SCAN_EN_LOGS     ?= $(FLOW_LOGS)
 .PHONY: scan-en-timing
 scan-en-timing: $(SCAN_EN_ODB) flow/scan_en_timing.tcl

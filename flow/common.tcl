@@ -51,10 +51,37 @@ proc connect_supplies {} {
 # Data pins
 # The link comes in on the west edge and the results leave on the east edge,
 # on M4 and M6. The south pins are fixed by the floorplan.
+# A variant with a pin table (PIN_TABLE) places them at the table's
+# positions instead, scaled to its own core, on the same edges and layers and
+# in the same order.
 proc place_data_pins {} {
+    if {$::env(PIN_TABLE) ne ""} {
+        place_table_pins $::env(PIN_TABLE)
+        return
+    }
     set_io_pin_constraint -region left:* -pin_names [get_ports {hit_valid hit_type* hit_data*}]
     set_io_pin_constraint -region right:* -pin_names [get_ports {asg_valid asg_data* clu_valid clu_data*}]
     place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 0.5
+}
+
+proc place_table_pins {table} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set channel [open $table]
+    set count 0
+    foreach line [split [read $channel] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        lassign $line name edge layer position width height
+        if {[$block findBTerm $name] eq "NULL"} { error "pins: no port $name for the pin table" }
+        set x [microns [expr {$edge eq "west" ? [$die xMin] : [$die xMax]}]]
+        set y [expr {[microns [$core yMin]] + $position * [microns [$core dy]]}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+            -force_to_die_boundary
+        incr count
+    }
+    close $channel
+    puts "pins: $count data pins placed from $table"
 }
 
 # Errors on constraints

@@ -1,7 +1,7 @@
 # Kingcup-CLU physical flow through placement (Yosys and OpenROAD)
 
 FLOW_DIR      := flow
-FLOW_BUILD    := build/kingcup_clu
+FLOW_BUILD    ?= build/kingcup_clu
 FLOW_REPORTS  := $(FLOW_BUILD)/reports
 FLOW_LOGS     := $(FLOW_BUILD)/logs
 DESIGN_JSON   ?= design.json
@@ -43,7 +43,7 @@ export MACRO_HALO        ?= 2.0
 # Macros along the north edge in data-flow order: instance, master, left edge
 # of the halo as a fraction of the core width, orientation (MY puts the
 # fakeram pins east)
-export MACRO_PLAN        := u_weight_mem fakeram7_64x256 0.0376 MY \
+export MACRO_PLAN        ?= u_weight_mem fakeram7_64x256 0.0376 MY \
                             u_query_mem fakeram7_64x256 0.3286 MY \
                             u_accum_mem0 fakeram_256x128 0.6479 MY \
                             u_accum_mem1 fakeram_256x128 0.8638 R0
@@ -73,6 +73,22 @@ export CLONE_ODB     := $(FLOW_BUILD)/6_clone.odb
 export PLACE_ODB     := $(FLOW_BUILD)/7_place.odb
 export PLACE_DEF     := $(FLOW_BUILD)/7_place.def
 export CHECK_ODB     ?= $(PLACE_ODB)
+# Database that global placement starts from: the scan flops, or in a variant
+# with spare cells the spare stage's database
+export GPL_INPUT_ODB ?= $(SCAN_ODB)
+
+# Floorplan and scan check: utilization at placement start, measured on the
+# database that global placement starts from, and the accumulator channel and
+# the band under the accumulators, in um between halos (minimum and maximum)
+export FLOORPLAN_START_ODB    ?= $(GPL_INPUT_ODB)
+export FLOORPLAN_UTILIZATION  ?= 50 60
+export FLOORPLAN_CHANNEL      ?= 20 30
+export FLOORPLAN_BAND         ?= 16 26
+# Data pin order of release 1.1 along each edge, which every variant keeps
+export PIN_ORDER_TABLE        ?= flow/variants/pins_release_1_1.txt
+# Data pins placed from that table at floorplan (a variant's setting; the
+# base places them by the pin placer against a first global placement)
+export PIN_TABLE              ?=
 
 FLOW_SDC_FILES := $(FLOW_SDC) $(FUNC_SDC)
 OR_COMMON      := $(FLOW_DIR)/common.tcl
@@ -130,8 +146,15 @@ $(PDN_ODB): $(FLOORPLAN_ODB) $(FLOW_DIR)/pdn.tcl $(OR_COMMON)
 $(SCAN_ODB): $(PDN_ODB) $(FLOW_DIR)/scan_swap.tcl $(OR_COMMON)
 	$(call run_openroad,scan_swap)
 
+# 4a. Spare cells, in a variant that has them (flow/spares.tcl)
+ifneq ($(SPARE_ODB),)
+export SPARE_ODB
+$(SPARE_ODB): $(SCAN_ODB) $(FLOW_DIR)/spares.tcl $(OR_COMMON)
+	$(call run_openroad,spares)
+endif
+
 # 5. Global placement and scan chains
-$(GPL_ODB): $(SCAN_ODB) $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(OR_COMMON) $(FLOW_SDC_FILES)
+$(GPL_ODB): $(GPL_INPUT_ODB) $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(OR_COMMON) $(FLOW_SDC_FILES)
 	$(call run_openroad,global_place)
 
 # 6. Register cloning
@@ -153,7 +176,7 @@ export STAGE_ODB STAGE_SPEF
 stage-report: $(STAGE_ODB) $(FLOW_DIR)/stage_report.tcl
 	$(call run_openroad,stage_report)
 
-check-floorplan: $(PLACE_ODB) $(FLOW_DIR)/check_floorplan.tcl
+check-floorplan: $(PLACE_ODB) $(FLOW_DIR)/check_floorplan.tcl $(PIN_ORDER_TABLE)
 	$(call run_openroad,check_floorplan)
 
 flow-clean:

@@ -1,7 +1,7 @@
 # Global placement and scan stitching
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint $::env(SCAN_ODB)
+load_checkpoint $::env(GPL_INPUT_ODB)
 read_checked_sdc $flow_sdc
 
 # Wire RC
