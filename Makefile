@@ -61,27 +61,52 @@ bench:
 mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
-early: build/kingcup_clu/7_place.odb
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early build/kingcup_clu/7_place.odb --out build/signoff/early
 
+# The combined sign-off and CI run each design in a make of its own, so that
+# no variant inherits another's exported settings, and read no flow file
+# themselves.
+COMBINED_GOALS := $(filter signoff ci,$(MAKECMDGOALS))
+ifeq ($(COMBINED_GOALS),)
 include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
 include flow/fanout.mk
 include tb/memory_enable.mk
 include eco/eco1.mk
+endif
 
-# Continuous integration: function checks, flow through placement, early sign-off,
-# and the patched model and bench of ECO 1
-ci: model-test mutants memory-enable place check-floorplan early eco1-cases eco1-bench
+# Early sign-off of a placed database
+EARLY_ODB ?= $(PLACE_ODB)
+EARLY_OUT ?= build/signoff/early
+early: $(EARLY_ODB)
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_ODB) --out $(EARLY_OUT)
 
-# Full sign-off from a clean checkout: the sign-off command, then the project's own checks,
-# first for the base design and then for ECO 1 on its routed database.
-# Every step runs even when an earlier one fails, and the target fails if any did.
+# Continuous integration: function checks, flow through placement, early
+# sign-off, the patched model and bench of ECO 1, and the compact derivative
+# through global placement with its floorplan check and early sign-off
+# Run it as the only goal.
+.PHONY: ci-base ci-compact
+ci:
+	$(MAKE) --no-print-directory VARIANT=base ci-base
+	$(MAKE) --no-print-directory VARIANT=compact ci-compact
+
+ci-base: model-test mutants memory-enable place check-floorplan early eco1-cases eco1-bench
+
+ci-compact: $(GPL_ODB)
+	$(MAKE) --no-print-directory check-floorplan PLACE_ODB=$(GPL_ODB)
+	$(MAKE) --no-print-directory early EARLY_ODB=$(GPL_ODB)
+
+# Sign-off of the design that VARIANT names: the sign-off command, then the
+# project's own checks, the hand-off views, their read-back and the layout
+# picture. Every step runs even when an earlier one fails, and the target
+# fails if any did.
 OWN_CHECKS := memory-enable check-floorplan stage-report clock-report vt-report fanout-report hold-report hold-step scan-en-timing scan-shift four-state clone-report
+VARIANT_PREPARE ?= true
 
-signoff: gds
+.PHONY: signoff-variant
+signoff-variant: gds
 	status=0; \
+	$(VARIANT_PREPARE) || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check STAGE_ODB=$(FINAL_ODB) STAGE_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
@@ -91,12 +116,21 @@ signoff: gds
 	$(MAKE) --no-print-directory views || { echo "hand-off views failed"; status=1; }; \
 	$(MAKE) --no-print-directory views-check || { echo "hand-off views read-back failed"; status=1; }; \
 	$(MAKE) --no-print-directory layout-picture || { echo "layout picture failed"; status=1; }; \
-	$(MAKE) --no-print-directory eco1-signoff || { echo "eco1 sign-off failed"; status=1; }; \
-	$(MAKE) --no-print-directory eco1-checks || { echo "eco1 own checks failed"; status=1; }; \
-	$(MAKE) --no-print-directory eco1-views || { echo "eco1 hand-off views failed"; status=1; }; \
+	exit $$status
+
+# Full sign-off from a clean checkout: the base (release 1.1), ECO 1 on the
+# base's routed database (release 1.2) and the compact derivative (release
+# 2.0). Run it as the only goal.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory VARIANT=base signoff-variant || { echo "base sign-off failed"; status=1; }; \
+	for target in eco1-signoff eco1-checks eco1-views; do \
+	  $(MAKE) --no-print-directory VARIANT=base $$target || { echo "$$target failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory VARIANT=compact signoff-variant || { echo "compact sign-off failed"; status=1; }; \
 	exit $$status
 
 clean:
-	rm -rf build/kingcup_clu build/eco1 build/signoff
+	rm -rf build/kingcup_clu build/kingcup_clu_compact build/eco1 build/signoff
 
 endif

@@ -142,6 +142,10 @@ clone-report: $(FLOW_DIR)/clone_report.tcl
 VIEWS_DIR     := $(FLOW_BUILD)/views
 VIEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 SHIFT_SDC     := constraints/kingcup_clu_shift.sdc
+# A variant's views carry a name of their own (VIEW_NAME), given by a
+# scripted rename after they are written; the design keeps its module name.
+VIEW_NAME     ?=
+VIEWS_TOP     := $(or $(VIEW_NAME),$(TOP))
 export VIEWS_DIR
 
 .PHONY: views
@@ -168,6 +172,10 @@ views: $(FINAL_ODB) $(FINAL_GDS) $(FLOW_DIR)/views.tcl
 	done
 	cp $(FINAL_V) $(VIEWS_DIR)/$(TOP).v
 	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
+	if [ -n "$(VIEW_NAME)" ]; then \
+	  rm -f $(VIEWS_DIR)/$(VIEW_NAME).* $(VIEWS_DIR)/$(VIEW_NAME)_*; \
+	  klayout -b -r $(FLOW_DIR)/views_rename.py -rd views_dir=$(VIEWS_DIR) -rd old=$(TOP) -rd new=$(VIEW_NAME) || exit 1; \
+	fi
 	ls -l $(VIEWS_DIR)
 
 # Read-back of the views as an integrator reads them, a session per corner,
@@ -176,11 +184,11 @@ views: $(FINAL_ODB) $(FINAL_GDS) $(FLOW_DIR)/views.tcl
 views-check: $(FLOW_DIR)/views_check.tcl
 	mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
 	rm -f $(FLOW_REPORTS)/views_check*
-	VIEW=paths $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/views_check.tcl > $(FLOW_LOGS)/views_check_paths.log 2>&1 || \
+	TOP=$(VIEWS_TOP) VIEW=paths $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/views_check.tcl > $(FLOW_LOGS)/views_check_paths.log 2>&1 || \
 	  { cat $(FLOW_LOGS)/views_check_paths.log; exit 1; }
 	status=0; \
 	for corner in SS TT FF; do \
-	  VIEW=$$corner SHIFT_SDC=$(SHIFT_SDC) $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/views_check.tcl \
+	  TOP=$(VIEWS_TOP) VIEW=$$corner SHIFT_SDC=$(SHIFT_SDC) $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/views_check.tcl \
 	    > $(FLOW_LOGS)/views_check_$$corner.log 2>&1 || status=1; \
 	  test -s $(FLOW_REPORTS)/views_check_$$corner.rpt || { tail -5 $(FLOW_LOGS)/views_check_$$corner.log; status=1; }; \
 	  cat $(FLOW_REPORTS)/views_check_$$corner.rpt >> $(FLOW_REPORTS)/views_check.rpt 2>/dev/null; \

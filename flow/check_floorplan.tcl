@@ -207,7 +207,7 @@ if {[info exists ::env(SPARE_KINDS)] && $::env(SPARE_KINDS) ne ""} {
         dict lappend clusters $index $inst
         if {![$inst isFixed]} { lappend problems "[$inst getName] not fixed" }
         foreach iterm [$inst getITerms] {
-            if {[$iterm isSupply]} continue
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
             set net [$iterm getNet]
             set pin [[$iterm getMTerm] getName]
             if {$role eq "tielo"} continue

@@ -66,22 +66,38 @@ proc place_data_pins {} {
 
 proc place_table_pins {table} {
     set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
     set die [$block getDieArea]
     set core [$block getCoreArea]
+    set rows {}
     set channel [open $table]
-    set count 0
     foreach line [split [read $channel] \n] {
         if {[string match #* $line] || [string trim $line] eq ""} continue
-        lassign $line name edge layer position width height
-        if {[$block findBTerm $name] eq "NULL"} { error "pins: no port $name for the pin table" }
-        set x [microns [expr {$edge eq "west" ? [$die xMin] : [$die xMax]}]]
-        set y [expr {[microns [$core yMin]] + $position * [microns [$core dy]]}]
-        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
-            -force_to_die_boundary
-        incr count
+        lappend rows $line
     }
     close $channel
-    puts "pins: $count data pins placed from $table"
+
+    # Each pin goes to the track of its layer nearest its scaled position, or
+    # to the first track above the edge's previous pin, so that pins on M4 and
+    # M6 that stood close together keep their order.
+    set last(west) -1
+    set last(east) -1
+    foreach row [lsort -real -index 3 $rows] {
+        lassign $row name edge layer position width height
+        if {[$block findBTerm $name] eq "NULL"} { error "pins: no port $name for the pin table" }
+        lassign [[$block findTrackGrid [$tech findLayer $layer]] getGridPatternY 0] origin count step
+        set wanted [expr {[$core yMin] + $position * [$core dy]}]
+        set track [expr {round(($wanted - $origin) / double($step))}]
+        if {$origin + $track * $step <= $last($edge)} {
+            set track [expr {($last($edge) - $origin) / $step + 1}]
+        }
+        set y [expr {$origin + $track * $step}]
+        set last($edge) $y
+        set x [microns [expr {$edge eq "west" ? [$die xMin] : [$die xMax]}]]
+        place_pin -pin_name $name -layer $layer -location [list $x [microns $y]] -pin_size [list $width $height] \
+            -force_to_die_boundary
+    }
+    puts "pins: [llength $rows] data pins placed from $table"
 }
 
 # Errors on constraints

@@ -48,3 +48,14 @@ export PLACE_DENSITY := 0.66
 export FLOORPLAN_UTILIZATION := 60 70
 export FLOORPLAN_BAND        := 9 26
 export FLOORPLAN_CHANNEL     := 20 30
+
+# Memory enable check on the patched RTL and bench, as for ECO 1. The
+# check names each run's log after its plusargs, so the eco1 runs need a
+# folder of that name.
+MEMORY_ENABLE_DESIGN := $(DESIGN_JSON)
+MEMORY_ENABLE_CONFIG := $(CONFIG)
+MEMORY_ENABLE_RTL    := build/eco1/src/rtl
+MEMORY_ENABLE_BUILD  := build/memory_enable_compact
+VARIANT_PREPARE      := $(MAKE) --no-print-directory eco1-src && mkdir -p $(MEMORY_ENABLE_BUILD)/run.test=eco1
+EARLY_OUT            := build/signoff/kingcup_clu_compact_early
+VIEW_NAME            := $(VARIANT_NAME)
