@@ -118,16 +118,29 @@ signoff-variant: gds
 	$(MAKE) --no-print-directory layout-picture || { echo "layout picture failed"; status=1; }; \
 	exit $$status
 
-# Full sign-off from a clean checkout: the base (release 1.1), ECO 1 on the
-# base's routed database (release 1.2) and the compact derivative (release
-# 2.0). Run it as the only goal.
+# Full sign-off from a clean checkout: the base (release 1.1) with ECO 1 on
+# its routed database (release 1.2), and beside them the compact derivative
+# (release 2.0). Run it as the only goal. The two chains share only the
+# patched sources, which are made first, and each writes a log of its own in
+# build/logs; the target fails if any step of either failed.
+SIGNOFF_LOGS := build/logs
 signoff:
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory VARIANT=base eco1-src
 	status=0; \
-	$(MAKE) --no-print-directory VARIANT=base signoff-variant || { echo "base sign-off failed"; status=1; }; \
-	for target in eco1-signoff eco1-checks eco1-views; do \
-	  $(MAKE) --no-print-directory VARIANT=base $$target || { echo "$$target failed"; status=1; }; \
+	( status=0; \
+	  $(MAKE) --no-print-directory VARIANT=base signoff-variant || { echo "base sign-off failed"; status=1; }; \
+	  for target in eco1-signoff eco1-checks eco1-views; do \
+	    $(MAKE) --no-print-directory VARIANT=base $$target || { echo "$$target failed"; status=1; }; \
+	  done; \
+	  exit $$status ) > $(SIGNOFF_LOGS)/signoff_base.log 2>&1 & base=$$!; \
+	( $(MAKE) --no-print-directory VARIANT=compact signoff-variant || { echo "compact sign-off failed"; exit 1; } ) \
+	  > $(SIGNOFF_LOGS)/signoff_compact.log 2>&1 & compact=$$!; \
+	wait $$base || status=1; \
+	wait $$compact || status=1; \
+	for log in $(SIGNOFF_LOGS)/signoff_base.log $(SIGNOFF_LOGS)/signoff_compact.log; do \
+	  echo "== $$log"; grep -E "^SIGNOFF |failed$$|^views rename|^check_floorplan:" $$log; \
 	done; \
-	$(MAKE) --no-print-directory VARIANT=compact signoff-variant || { echo "compact sign-off failed"; status=1; }; \
 	exit $$status
 
 clean:

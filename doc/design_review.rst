@@ -8,7 +8,9 @@ of the plan and the requirements after the first routed run, and finding 18
 from a mutant that the bench does not catch. Findings 19 to 24 came from an
 independent reading of the link-error clear of ECO 1 against the interface
 and the patched RTL, with a stand-alone simulation of the changed units.
-Every finding below was worked through a
+Findings 25 to 37 came from an independent reading of the compact
+derivative's plan (specification, "Compact derivative") against the
+requirements. Every finding below was worked through a
 concrete case. The plan, and from it the specification, was changed for each
 accepted finding. The last column names the bench run (a ``+test=`` run of the
 top-level testbench) or the flow run that covers it.
@@ -226,3 +228,68 @@ top-level testbench) or the flow run that covers it.
      - minor
      - The text says that assignment words can still show the flag after a clear word, that the clear word's other bits are ignored, and type 2 is "a configuration word".
      - bench run ``eco1/link_clear`` (clear words with lane, address and data bits set)
+   * - 25
+     - The requirements fix the outline at 54% starting utilization at RTL freeze, and the derivative starts at 65.0% (13,396.2 um2 in a 20,612.6 um2 core), with the floorplan check's windows moved to 60 to 70% and a band of 9 to 26 um.
+     - serious
+     - The base keeps its frozen outline and limits, and its databases through global route are byte for byte those of run r19 (run r20). The derivative is a second variant whose outline is derived in the plan. It includes the locked limits unchanged and adds its own die-area goal. The check windows are the variant's settings, and the base's stay 50 to 60% and 16 to 26 um.
+     - floorplan check of each variant (runs r20 and r21)
+   * - 26
+     - After the usual 15% growth 8,585 um2 of cells go into 13,413 um2 of free core (64%, against 49% in the base), and the key and score columns, which lose 20% and 18% of their width, would reach 65 to 67%.
+     - major
+     - Placement density 0.66 for the variant. The placed trial's density map is judged before routing.
+     - run r21 placement (whole core 60.7% of the free area, columns at 0.6 to 0.8 in the density map)
+   * - 27
+     - Run r19 counted 154 nets under ``u_accum_mem0`` and 79 over it, while the band's floor of 9 um holds 150 M4 tracks, so the floor bounds only the through nets and not the band's local wiring.
+     - major
+     - The plan now says that the floor covers the 138 through nets only and that cells placed in the band bring their own nets. The 65% outline leaves 15.5 um, and the band's use is measured at global route.
+     - run r21 global route (no overflow on any layer)
+   * - 28
+     - The plan's list of bank signals left out the two 128-bit read data buses, and each 64x256 memory has 777 pins on a 46.8 um edge against about 780 usable M4 tracks, facing columns that are now narrower.
+     - major
+     - The read data are now listed. The pin edges are those of the base, which routed, and the facing columns are judged at global route.
+     - run r21 global route (no overflow), routed trial
+   * - 29
+     - The assignment and accumulate paths get 5 to 11 ps shorter at most, while the base closed with +9.6 ps of setup at SS and the density rises.
+     - major
+     - No change to the plan. Placed and routed timing are compared with the base.
+     - run r21 (placed WNS -9.3 ps against -6.0 ps, global route -1.0 ps against -0.8 ps), routed sign-off
+   * - 30
+     - The banks' inputs need 40 to 60 ps of added hold delay at FF near their pin edges, and the 49 spare flops add 98 short scan paths whose hold depends on the skew between an ungated and a gated leaf.
+     - major
+     - No change. Hold buffers are counted by the hold report, and hold is judged at FF in both modes.
+     - run r21 global route (hold +5.2 ps at FF, 1,197 hold buffers after the tree), routed sign-off
+   * - 31
+     - The base left 1 ps of skew margin and the spare flops sit alone where ungated sinks are sparse. The plan's "two upper memories" did not say which pair is clocked early.
+     - minor
+     - The plan names ``u_weight_mem`` and ``u_query_mem``. Skew and insertion are judged by the clock report.
+     - clock report on the routed derivative
+   * - 32
+     - The plan gave no IR figure. The same power in 84% of the core raises the current density by about 19% on average and 30% in the densest columns, on a grid with unchanged pitches.
+     - major
+     - No change to the grid. The limit is the specification's 3% per rail for the block, and the derivative's drop is measured by the sign-off command.
+     - sign-off IR check of the derivative
+   * - 33
+     - The cluster arithmetic (14 cells, 5.454 um, 1.473 um2, 49 clusters, 72.2 um2) and the reach (16.0 um plus half a segment, within 20 um) were recomputed and hold.
+     - minor
+     - None needed.
+     - floorplan check (run r21: 0 of 54,898 placed cells beyond 20 um, worst 18.4 um)
+   * - 34
+     - Each tie cell drives 24 pins, and a metal-only fix must rewire pins of do-not-touch cells. The cluster has no tie-high.
+     - minor
+     - The tie nets are marked do-not-touch too, so no repair splits them. The plan now says how a fix clears the mark of the spares that it uses and takes a constant 1 from a spare inverter.
+     - sign-off fanout and electrical checks of the derivative
+   * - 35
+     - The spare flop is not do-not-touch, so a repair may upsize it into its FIRM neighbour, and the equivalence check sees 49 registers that the RTL does not have.
+     - major
+     - The floorplan check fails on a spare flop of another size. The logic checks run on the first routed trial.
+     - floorplan check, sign-off equiv and rtl checks on the routed trial
+   * - 36
+     - Two outlines under one module name would give an integrator two macros called ``kingcup_clu`` of two sizes, and the spare cells serve no function.
+     - major
+     - The derivative keeps the module name through sign-off, because the bench instantiates it, and its hand-off views are renamed ``kingcup_clu_compact`` by script and read back. The spare cells are the derivative's stated purpose, for fixes by metal only.
+     - views rename and read-back of the derivative
+   * - 37
+     - The table's 64.6% excluded the spares, the weight memory was given as 46.8 um "with halos", the column losses were quoted as 15 to 26% of the columns between the macros, and the north gap is 0.02 um.
+     - minor
+     - Corrected in the plan.
+     - text only

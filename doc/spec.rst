@@ -338,6 +338,200 @@ Threshold voltage
 LVT is the base flavour, flip-flops and clock buffers included. Timing repair
 may use SLVT on critical paths, up to 32% of the cells.
 
+Compact derivative
+------------------
+
+Release 2.0 is a second variant of the block beside the base: release 1.2's
+function in a smaller outline, with spare cells for fixes by metal only. Its
+RTL is the base RTL with ECO 1's patches applied to a copy, resynthesised; no
+other RTL changes. It keeps the module name ``kingcup_clu``, every limit of
+the base, the pin edges and the pin order. Its settings are in one file of
+the flow (``flow/variants/compact.mk``, used as ``make VARIANT=compact``), and
+its build folder is ``build/kingcup_clu_compact``.
+
+Outline
+~~~~~~~
+
+The outline is derived as the base's was: utilization at placement start is
+(standard cells + macros) / core area, with the cells counted from the
+synthesised netlist and every flip-flop at scan-flop size, and the core is a
+2:1 rectangle, long east-west, on the row (0.27 um) and site (0.054 um) grid.
+Here the spare cells are counted too.
+
+.. list-table:: Compact outline
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Base (release 1.1)
+     - Compact
+   * - Standard cells of the synthesised netlist, flops as ``SDFHx1``
+     - 7,406.3 um2
+     - 7,402.8 um2
+   * - Spare cells (49 clusters, see below)
+     - none
+     - 72.2 um2
+   * - Macros
+     - 5,921.2 um2
+     - 5,921.2 um2
+   * - Planned utilization, spare cells counted
+     - 54.4%
+     - 65.0% (64.6% without them)
+   * - Core
+     - 221.40 x 110.70 um
+     - 203.04 x 101.52 um
+   * - Die (2.16 um margin)
+     - 225.72 x 115.02 um, 25,962.4 um2
+     - 207.36 x 105.84 um, 21,947.0 um2 (15.5% less)
+
+The outline's height has a floor. The accumulator banks are 84 um tall and
+stand against the north edge, so the band under them is the core height less
+84 um and their 2 um halo (the gap that puts their pins on the M4 tracks is
+0.02 um here): 15.5 um, against 24.7 um in the base.
+
+The band carries the paths that pass the banks on the east-west axis. The
+assignment word (64 bits and the valid) passes both banks on its way to the
+east pins; the cluster word (72 bits and the valid) leaves the stream in the
+channel and passes ``u_accum_mem1``; the accumulate request from the hit
+meta buffer (valid, slot, under-threshold flag, energy, x, y, region, bank:
+39 bits) passes ``u_accum_mem0`` into the channel. The most that pass one bank
+is therefore 65 + 73 = 138 nets, at ``u_accum_mem1``. On M4 alone, whose
+tracks are 0.048 um apart and of which the global router is given 80%, they
+need 138 x 0.048 / 0.8 = 8.3 um of band height. The registers and repeaters
+on those paths sit under the M4 wires, on M1 and M2, and M6 crosses the banks
+themselves (the macros block M1 to M4 only), so 8.3 um is the band that the
+through paths need, taken up to 9 um. Cells that the placer puts in the band
+bring their own local nets on top, in proportion to the band's area. The smallest 2:1 outline that leaves 9 um would
+be smaller than the 65% outline, so the 65% outline stands; it leaves 15.5 um,
+and the floorplan check holds the variant to a band of 9 to 26 um and a
+utilization at placement start of 60 to 70% (the base keeps 16 to 26 um and
+50 to 60%). In run r19 154 nets crossed under ``u_accum_mem0`` on M2 and M4,
+most of them local nets of the normalizer cells placed in the band, and 79
+nets crossed over it on M6.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The four SRAMs stand against the north edge in the base's data-flow order and
+orientations, each at the base's fraction of the core width. The macros keep
+their size, so the 18.4 um of lost width comes out of the logic columns:
+the key, score and channel columns between the macros lose 20%, 18% and 15%,
+the east column 26% and the west one 8%.
+
+.. list-table:: Compact floorplan columns (x in um from the core's west edge)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - x
+     - North
+     - South
+   * - 0 to 7.6
+     - link receiver and configuration at the west pins
+     - link receiver and configuration
+   * - 7.6 to 44.9
+     - ``u_weight_mem`` (pins east), 46.8 um tall, 48.8 um with its halo
+     - embedding unit, in a band 52.7 um tall under the memory
+   * - 44.9 to 66.7
+     - embedding and key units
+     - key unit
+   * - 66.7 to 104.0
+     - ``u_query_mem`` (pins east) with halos
+     - key bus, score operand registers and the first score products
+   * - 104.0 to 131.5
+     - score array and normalizer, the whole core height
+     - score array and normalizer
+   * - 131.5 to 152.3
+     - ``u_accum_mem0`` (pins east) with halos, 84 um tall
+     - band of 15.5 um: assignment transport, accumulate request
+   * - 152.3 to 175.4
+     - accumulator and cluster stream channel, 23.1 um between halos
+       (27.1 um in the base)
+     - touched flags, cluster stream
+   * - 175.4 to 196.1
+     - ``u_accum_mem1`` (pins west) with halos
+     - band of 15.5 um: assignment and cluster transport
+   * - 196.1 to 203.0
+     - output registers at the east pins
+     - output registers
+
+The score array and normalizer, the largest units, take the full-height
+column between the query memory and the first bank (27.5 um wide, against
+33.4 um) and spread south-west into the band under the query memory, which
+loses the 9.2 um of core height (52.7 um tall, against 61.9 um). The accumulator logic sits in
+the channel between the banks, whose pin edges both face it: the 128-bit
+write data, the addresses and the enables run from the channel straight into
+each bank's pins and each bank's 128-bit read data comes straight back, and
+only the 39-bit accumulate request has to pass a bank,
+through the band under ``u_accum_mem0`` or over it on M6.
+
+Pins, power grid and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data pins keep release 1.1's edges, layers and order: each is placed at
+its position in release 1.1's pin table (``flow/variants/pins_release_1_1.txt``,
+written from run r19's routed database by ``flow/pin_table.tcl``), taken as a
+fraction of the core height and scaled to the shorter edge. The hit link is on
+the west edge and the assignment and cluster ports on the east edge, on M4
+and M6; clock, reset and scan are on the south edge on M5, placed from the
+core width as in the base. The floorplan check compares the order on each
+edge with the table.
+
+The power grid is the base's, with the same layers, widths and pitches; a
+smaller core only has fewer straps. The clock tree is built by the base's
+script and settings, with the SRAM clock pins on the register tree and the
+weight and query memories (``u_weight_mem``, ``u_query_mem``) clocked 90 ps
+early. Its sinks are the base's flops, the
+clock gates and the 49 spare flops. The targets stay 300 ps of insertion and
+40 ps of skew at SS. With the same cells in 15% less area, the tree's wires
+are shorter, and hold repair at FF is budgeted as in the base, with the
+memory input pins' 50 ps of hold in the channels beside their pin edges.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare clusters let a later fix be made on the metal layers only: a fix
+rewires spare inputs away from their tie net to the signals it needs, and
+their outputs to the loads, without moving or adding a cell. A cluster is one
+row segment 5.45 um long with 14 cells:
+
+- one ``TIELOx1``, whose net ties every gate input and the flop's D;
+- two ``INVx1``, two ``BUFx2``, a ``NAND2x1``, two ``NOR2x1``, an ``AND2x2``,
+  an ``OR2x2``, a ``NAND3x1``, an ``AOI21x1`` and an ``OAI21x1``: the kinds
+  that ECO 1 needed (NOR2, AND2, NAND3, INV, OR2) with buffers, AOI and OAI,
+  outputs open;
+- one ``SDFHx1``, an ordinary scan flop: clocked from the ungated clock net,
+  so that the tree builder hangs it on an ungated leaf, scan enable on
+  ``scan_en``, D alone tied, and stitched into a chain by the scan stage like
+  every other flop.
+
+The cells are named ``spare_<cluster>_<kind>``, inserted after the scan swap
+and before global placement (``flow/spares.tcl``), placed FIRM on the row and
+site grid clear of taps and halos. The gates, the tie cells and the tie nets
+are marked do-not-touch so that no repair sizes, buffers or removes them.
+The flop is not marked, since the tree builder stops on a do-not-touch sink.
+It counts in the chain balance, the tree's sinks and skew, and the hold
+budget, and the floorplan check fails if a repair has resized it.
+
+A metal-only fix uses the spares in place. Its script clears the
+do-not-touch mark of the spares that it uses, moves their inputs from the tie
+net to the signals of the fix, connects their outputs to the loads, and
+routes only the changed nets, as ECO 1's script did with new cells. There is
+no tie-high cell, so a constant 1 comes from a spare inverter whose input
+stays on the tie net. A spare flop runs on the ungated clock, so a fix that
+replaces a gated register builds the enable as a feedback mux from spare
+gates. Each tie cell drives 24 pins, inside its own 5.45 um segment.
+
+The count follows from the reach. Every cell of the hit pipeline should have
+a cluster within 20 um (x plus y), so the clusters are planned at 17 um,
+which leaves 3 um for the segment's position in its row. A lattice of that
+reach covers the free core (outside the macro halos) with the fewest points;
+points that fall in a halo move to the nearest free point, points are added
+where free core beside the macros is still beyond the reach, and then every
+point that the others can spare is dropped. That gives 49 clusters, 686 cells
+and 72.2 um2, 0.35% of the core; the free core is within 16.0 um of a cluster.
+The floorplan check counts the clusters, checks that each holds the planned
+kinds, fixed, tied and open, and that no placed cell is beyond 20 um of one.
+
 Verification
 ------------
 

@@ -135,6 +135,17 @@ clone-report: $(FLOW_DIR)/clone_report.tcl
 	  { tail -5 $(FLOW_LOGS)/clone_report.log; exit 1; }
 	grep "^clone report" $(FLOW_LOGS)/clone_report.log
 
+# Global-route congestion map: guide length against track length by bin
+CONGESTION_ODB ?= $(GRT_ODB)
+.PHONY: congestion-map
+congestion-map: $(FLOW_DIR)/congestion_map.tcl
+	mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	test -s $(CONGESTION_ODB) || { echo "congestion map: $(CONGESTION_ODB) missing"; exit 1; }
+	CONGESTION_ODB=$(CONGESTION_ODB) CONGESTION_REPORT=$(FLOW_REPORTS)/congestion_map.rpt \
+	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/congestion_map.tcl > $(FLOW_LOGS)/congestion_map.log 2>&1 || \
+	  { tail -5 $(FLOW_LOGS)/congestion_map.log; exit 1; }
+	cat $(FLOW_REPORTS)/congestion_map.rpt
+
 # Hand-off views: abstract LEF, a timing model and the register clock
 # arrival per corner from the sign-off parasitics and the constraints of both
 # modes as read at that corner, each corner and mode in a session of its own,

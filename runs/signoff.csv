@@ -14,6 +14,21 @@ kingcup_clu,setup_slack_ns,0.009614
 kingcup_clu,synth_cells,49650
 kingcup_clu,timed_endpoints,31918
 kingcup_clu,wire_length_um,283789
+kingcup_clu_compact,bench_hit_interval_cycles,4
+kingcup_clu_compact,bench_latency_max_cycles,28
+kingcup_clu_compact,bench_latency_min_cycles,28
+kingcup_clu_compact,cell_area_um2,8628.9
+kingcup_clu_compact,core_area_um2,20612.6
+kingcup_clu_compact,die_area_um2,21947
+kingcup_clu_compact,excepted_endpoints,0
+kingcup_clu_compact,exceptions,2
+kingcup_clu_compact,hold_slack_ns,0.007725
+kingcup_clu_compact,period_ns,0.891
+kingcup_clu_compact,power_mw,48.3182
+kingcup_clu_compact,setup_slack_ns,0.008807
+kingcup_clu_compact,synth_cells,49574
+kingcup_clu_compact,timed_endpoints,32008
+kingcup_clu_compact,wire_length_um,294098
 kingcup_clu_eco1,bench_hit_interval_cycles,4
 kingcup_clu_eco1,bench_latency_max_cycles,28
 kingcup_clu_eco1,bench_latency_min_cycles,28

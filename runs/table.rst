@@ -240,3 +240,13 @@ otherwise. Each run has a short record beside this table.
      - 0 router violations; deck DRC passes, both
      - 8,547.0 base, 8,547.6 ECO 1
      - 58,946 base, 58,952 ECO 1
+   * - r20
+     - 9710ca6
+     - base through global route in a fresh clone after the flow gained variant settings: every stage database byte for byte r19's
+     - as r19
+     - as r19
+     - as r19
+     - 0
+     - not routed
+     - as r19
+     - as r19
