@@ -110,7 +110,7 @@ signoff-variant: gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check STAGE_ODB=$(FINAL_ODB) STAGE_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
-	    CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	    CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CHECK_ODB=$(FINAL_ODB) \
 	    || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory views || { echo "hand-off views failed"; status=1; }; \
