@@ -93,7 +93,7 @@ ci:
 ci-base: model-test mutants memory-enable place check-floorplan early eco1-cases eco1-bench
 
 ci-compact: $(GPL_ODB)
-	$(MAKE) --no-print-directory check-floorplan PLACE_ODB=$(GPL_ODB)
+	$(MAKE) --no-print-directory check-floorplan PLACE_ODB=$(GPL_ODB) CHECK_ODB=$(GPL_ODB)
 	$(MAKE) --no-print-directory early EARLY_ODB=$(GPL_ODB)
 
 # Sign-off of the design that VARIANT names: the sign-off command, then the

@@ -242,7 +242,7 @@ top-level testbench) or the flow run that covers it.
      - Run r19 counted 154 nets under ``u_accum_mem0`` and 79 over it, while the band's floor of 9 um holds 150 M4 tracks, so the floor bounds only the through nets and not the band's local wiring.
      - major
      - The plan now says that the floor covers the 138 through nets only and that cells placed in the band bring their own nets. The 65% outline leaves 15.5 um, and the band's use is measured at global route.
-     - run r21 global route (no overflow on any layer)
+     - run r21 global route (no overflow on any layer); run r22 routed: 216 nets under the first bank and 112 over it on M6
    * - 28
      - The plan's list of bank signals left out the two 128-bit read data buses, and each 64x256 memory has 777 pins on a 46.8 um edge against about 780 usable M4 tracks, facing columns that are now narrower.
      - major
@@ -252,22 +252,22 @@ top-level testbench) or the flow run that covers it.
      - The assignment and accumulate paths get 5 to 11 ps shorter at most, while the base closed with +9.6 ps of setup at SS and the density rises.
      - major
      - No change to the plan. Placed and routed timing are compared with the base.
-     - run r21 (placed WNS -9.3 ps against -6.0 ps, global route -1.0 ps against -0.8 ps), routed sign-off
+     - run r21 (placed WNS -9.3 ps against -6.0 ps, global route -1.0 ps against -0.8 ps); sign-off of run r22 (+8.8 ps at SS)
    * - 30
      - The banks' inputs need 40 to 60 ps of added hold delay at FF near their pin edges, and the 49 spare flops add 98 short scan paths whose hold depends on the skew between an ungated and a gated leaf.
      - major
      - No change. Hold buffers are counted by the hold report, and hold is judged at FF in both modes.
-     - run r21 global route (hold +5.2 ps at FF, 1,197 hold buffers after the tree), routed sign-off
+     - run r21 global route (hold +5.2 ps at FF, 1,197 hold buffers after the tree); sign-off of run r22 (+7.7 ps at FF, 1,609 hold buffers)
    * - 31
      - The base left 1 ps of skew margin and the spare flops sit alone where ungated sinks are sparse. The plan's "two upper memories" did not say which pair is clocked early.
      - minor
      - The plan names ``u_weight_mem`` and ``u_query_mem``. Skew and insertion are judged by the clock report.
-     - clock report on the routed derivative
+     - clock report of run r22 (insertion 287.2 ps, skew 39.8 ps at SS)
    * - 32
      - The plan gave no IR figure. The same power in 84% of the core raises the current density by about 19% on average and 30% in the densest columns, on a grid with unchanged pitches.
      - major
      - No change to the grid. The limit is the specification's 3% per rail for the block, and the derivative's drop is measured by the sign-off command.
-     - sign-off IR check of the derivative
+     - sign-off IR check of run r22 (1.06% VDD, 1.09% VSS)
    * - 33
      - The cluster arithmetic (14 cells, 5.454 um, 1.473 um2, 49 clusters, 72.2 um2) and the reach (16.0 um plus half a segment, within 20 um) were recomputed and hold.
      - minor
@@ -277,17 +277,17 @@ top-level testbench) or the flow run that covers it.
      - Each tie cell drives 24 pins, and a metal-only fix must rewire pins of do-not-touch cells. The cluster has no tie-high.
      - minor
      - The tie nets are marked do-not-touch too, so no repair splits them. The plan now says how a fix clears the mark of the spares that it uses and takes a constant 1 from a spare inverter.
-     - sign-off fanout and electrical checks of the derivative
+     - sign-off electrical check of run r22 (13 of 13 items)
    * - 35
      - The spare flop is not do-not-touch, so a repair may upsize it into its FIRM neighbour, and the equivalence check sees 49 registers that the RTL does not have.
      - major
      - The floorplan check fails on a spare flop of another size. The logic checks run on the first routed trial.
-     - floorplan check, sign-off equiv and rtl checks on the routed trial
+     - equiv and rtl on the routed trial of run r21, and the floorplan check and sign-off of run r22
    * - 36
      - Two outlines under one module name would give an integrator two macros called ``kingcup_clu`` of two sizes, and the spare cells serve no function.
      - major
      - The derivative keeps the module name through sign-off, because the bench instantiates it, and its hand-off views are renamed ``kingcup_clu_compact`` by script and read back. The spare cells are the derivative's stated purpose, for fixes by metal only.
-     - views rename and read-back of the derivative
+     - views rename and read-back of run r22
    * - 37
      - The table's 64.6% excluded the spares, the weight memory was given as 46.8 um "with halos", the column losses were quoted as 15 to 26% of the columns between the macros, and the north gap is 0.02 um.
      - minor

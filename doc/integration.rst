@@ -43,6 +43,104 @@ same figures as r18 and made and signed off the ECO on it.
    * - clock
      - insertion 283.9 ps and skew 39.4 ps at SS, as in release 1.1
 
+Release 2.0: the compact derivative
+-----------------------------------
+
+Release 2.0 is a second macro beside release 1.2, not a replacement for it:
+the same function (release 1.2's, with the link-error clear) in an outline
+15.5% smaller, with spare cells for fixes by metal only. Its hand-off views
+carry the name ``kingcup_clu_compact``, so that one chip library can hold both
+macros. Inside, the design keeps the module name ``kingcup_clu``. The figures
+of this section come from run r22, the derivative's signed-off run. The rest
+of these notes describes release 1.1 and 1.2, and holds for the derivative
+where this section gives no other figure.
+
+.. list-table:: What changes for the chip with the compact derivative (run r22)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - macro name in LEF, Liberty, netlist, GDS, SPEF and SDC
+     - ``kingcup_clu``
+     - ``kingcup_clu_compact``
+   * - outline (LEF ``SIZE``), core
+     - 225.72 x 115.02 um, 221.40 x 110.70 um
+     - 207.36 x 105.84 um, 203.04 x 101.52 um
+   * - west pins (M6), y span
+     - 67, 79.8 to 113.6 um
+     - 67, 73.4 to 104.4 um
+   * - east pins on M4 and M6, y spans
+     - 43 and 95, 65.7 to 114.3 and 3.0 to 113.6 um
+     - 43 and 95, 60.4 to 104.9 and 3.0 to 104.4 um
+   * - closest pins on one layer
+     - 0.528 um (M4), 0.512 um (M6)
+     - 0.432 um (M4), 0.448 um (M6)
+   * - south pins (M5)
+     - ``clk`` at x 112.86 um, span 15.0 to 210.7 um
+     - ``clk`` at x 103.69 um, span 13.8 to 193.5 um
+   * - mean register clock arrival R at SS, TT, FF
+     - 262.1, 202.0, 170.5 ps
+     - 264.4, 203.6, 171.7 ps
+   * - registers behind ``clk``
+     - 7,374
+     - 7,421 (49 of them spare flops)
+   * - setup at SS, hold at FF (sign-off)
+     - +9.7 ps, +6.6 ps
+     - +8.8 ps, +7.7 ps
+   * - power on the workload at TT, IR drop
+     - 48.3 mW, 1.22%
+     - 48.3 mW, 1.09%
+
+Every pin keeps its edge, its layer and its place in the order along the
+edge. The data pins stand at release 1.1's positions as fractions of the core
+height, scaled to the shorter edge and moved to the nearest free track of
+their layer, so a bus that the chip routes to release 1.2 in a given order
+arrives at the derivative in the same order, over a shorter span. The south
+pins are placed from the core width as in release 1.2. The chip router must
+reach pins at 0.43 um on M4 and 0.45 um on M6. The port budgets, the SDC of
+both modes, the scan chains' port pairs and the supply pins (M9 straps at the
+same pitch) are as in release 1.2. The worst port register stands 16.9 ps
+from R at SS.
+
+The two macros are told apart by name and by size. The Liberty models of
+each corner are ``kingcup_clu_compact_SS.lib`` (library
+``kingcup_clu_compact_SS``, cell ``kingcup_clu_compact``) and so on, the LEF
+macro is ``kingcup_clu_compact``, the netlist's top module and the GDS top
+cell carry the same name, and the SPEF's ``*DESIGN`` and the SDC's
+``current_design`` name it too. ``make VARIANT=compact views`` writes the
+views under the design's own name first and then renames them by script
+(``flow/views_rename.py``), which reads every renamed file back and removes
+the first set only when all have passed. ``make VARIANT=compact views-check``
+then reads them as an integrator would. In run r22 both found no failure at
+any corner. The standard cells inside the two GDS files have the same names
+and the same layout, so a chip GDS can merge both.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries 49 spare clusters spread over the core, so that every
+placed cell has one within 20 um (x plus y, 18.5 um at most in run r22).
+Each cluster is a row segment of 14 cells named ``spare_<cluster>_<kind>``:
+a ``TIELOx1`` on the net ``spare_<cluster>_tie_lo``, two ``INVx1``, two
+``BUFx2``, a ``NAND2x1``, two ``NOR2x1``, an ``AND2x2``, an ``OR2x2``, a
+``NAND3x1``, an ``AOI21x1``, an ``OAI21x1`` and an ``SDFHx1``. The gate inputs
+and the flop's D are on the tie net, and the gate outputs are open. The
+positions are listed in the spare stage's report (``spares.rpt`` of the
+build), and the routed database has them as placed, FIRM.
+
+A fix by metal only, at the block or from the chip, leaves every cell where it
+is. The fix clears the do-not-touch mark of the spares that it uses, moves
+their inputs from the tie net to its signals, connects their outputs, and
+routes only the changed nets. A constant 1 comes from a spare inverter whose
+input stays on the tie net. The spare flops are ordinary scan flops on the
+ungated clock: each is a sink of the tree, part of a scan chain, and counted
+in the skew and hold figures above, so a fix that uses one changes neither
+the tree nor a chain. A fix that replaces a gated register must build its
+enable from spare gates. After a fix the block's views must be written and
+read back again, since the netlist, the timing models and the SPEF change.
+
 Outline and pins
 ----------------
 

@@ -250,3 +250,23 @@ otherwise. Each run has a short record beside this table.
      - not routed
      - as r19
      - as r19
+   * - r21
+     - 9710ca6
+     - compact derivative, first trial: placement, tree, global route and route judged against the base; logic checks pass on the routed trial
+     - -9.3 placed, -1.0 GRT, +9.0 after the ECO
+     - -72.0 placed
+     - -0.2 at FF after the ECO (one scan path)
+     - 0
+     - 0 router violations
+     - 8,045.0 placed
+     - 55,584 placed
+   * - r22
+     - 08919bb
+     - compact derivative: SIGNOFF PASS, every own check passes, views renamed and read back
+     - +8.8 (sign-off)
+     - 0
+     - +7.7 at FF (sign-off)
+     - 0
+     - 0 router violations; deck DRC passes
+     - 8,628.9
+     - 59,480

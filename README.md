@@ -8,19 +8,25 @@ energy sums of every touched cluster when an event ends. It is one flat ASAP7
 hard macro, `kingcup_clu`, at 891 ps (1.122 GHz), with about 50,000 cells and
 four SRAM macros. The chip carries 24 copies.
 
-![Routed design, run r19 (release 1.2)](doc/images/routed.png)
+![Routed compact derivative, run r22 (release 2.0)](doc/images/routed_compact.png)
 
-The picture is the routed ECO 1 design of run r19 (signal and supply wiring on
-M2 to M7 by colour over the cell outlines): the weight and query memories
-(left) and the two accumulator banks (right) stand against the north edge,
-hits enter on the west edge and results leave on the east edge.
+The picture is the routed compact derivative of run r22, which release 2.0
+hands over (signal and supply wiring on M2 to M7 by colour over the cell
+outlines): the weight and query memories (left) and the two accumulator
+banks (right) stand against the north edge of a 207.36 x 105.84 um outline,
+hits enter on the west edge and results leave on the east edge. Release 1.2,
+the same function in the 225.72 x 115.02 um outline of release 1.1, is
+pictured in `doc/images/routed.png` (run r19).
 
-**Status: signed off, release 1.2.** Run r19 is one `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone of commit 229ac02, in one process.
-It rebuilt the release 1.1 database with the figures of run r18 below, and
-then ECO 1, the link-error clear, on that database. The sign-off command gives
-SIGNOFF PASS for both, and every own check passes on both databases (release
-1.2 below).
+**Status: release 1.2 signed off; the compact derivative signed off on its
+own (run r22), and the combined sign-off of all three designs is run r23.**
+Run r19 is one `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
+229ac02, in one process. It rebuilt the release 1.1 database with the figures
+of run r18 below, and then ECO 1, the link-error clear, on that database. The
+sign-off command gives SIGNOFF PASS for both, and every own check passes on
+both databases (release 1.2 below). Run r22 built the compact derivative in a
+fresh clone of commit 08919bb and gave SIGNOFF PASS with every own check
+passing (release 2.0 below).
 
 Run r18 is one `make signoff SIGNOFF_ARGS=--record`
 in a fresh clone of commit ae69e88, in one process, and the sign-off command
@@ -33,6 +39,41 @@ share, scan-enable timing, the scan chain trace, the four-state run, the
 floorplan and scan check, the memory-enable check and the hand-off views'
 read-back at every corner. The design carries 1,489 hold buffers in 58,946
 placed cells (run record r18).
+
+## Release 2.0 (compact derivative)
+
+Release 2.0 is a second tape-out variant beside release 1.2: its function
+(the base RTL with ECO 1's patches, resynthesised, and no other RTL change) in
+an outline derived from 65% starting utilization instead of 54%, with 49
+clusters of spare cells for later fixes by metal only (*Kingcup-CLU
+specification*, "Compact derivative"). Its settings are in
+`flow/variants/compact.mk` and its sign-off configuration is
+`signoff/kingcup_clu_compact.toml`, which includes the locked limits
+unchanged and adds a die-area goal of 21,947.0 um2, the derived outline. `make
+VARIANT=compact gds` builds it into `build/kingcup_clu_compact/`, and `make
+VARIANT=compact signoff-variant` signs it off and runs every own check on
+it. Its views are renamed `kingcup_clu_compact` by script, so that a library
+can hold both macros (*Kingcup-CLU integration notes*, "Release 2.0").
+
+| Target | Specification | Release 1.1 and 1.2, run r19 (commit 229ac02) | Release 2.0, run r22 (commit 08919bb) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, both | PASS, 28 checks |
+| Setup at SS, 891 ps | >= 0 | +9.6 ps, +9.7 ps | +8.8 ps |
+| Hold at FF | >= 0 | +6.6 ps | +7.7 ps |
+| Die | locked goal at most 25,962.4 um2; derivative's goal at most 21,947.0 um2 | 225.72 x 115.02 um, 25,962.3 um2 | 207.36 x 105.84 um, 21,947.0 um2 (15.5% less) |
+| Starting utilization | 54% (base), 65% (derivative) | 54.4% planned, 54.8% at placement start | 65.0% planned, 65.5% at placement start |
+| Placed cells, cell area | about 50,000 cells | 58,946, 8,547.0 um2 | 59,480, 8,628.9 um2 |
+| Wire length | | 283,789 um | 294,098 um |
+| Clock insertion and skew at SS | 300 ps, 40 ps | 283.9 ps, 39.4 ps | 287.2 ps, 39.8 ps |
+| Hold buffers | | 1,489 | 1,609 |
+| Power on the workload at TT, static IR drop | 3% per rail | 48.3 mW, 1.22% | 48.3 mW, 1.09% |
+| SLVT share | at most 32% | 5.6% | 5.0% |
+| Fanout of score and normalizer registers | at most 24 | largest 24 | largest 24 |
+| Per-stage balance | within 180 ps of the slowest | 0 of 14 over | 0 of 14 over |
+| Latency, hit interval | 28 cycles, 4 cycles | 28, 4.0 | 28, 4.0 (patched bench, 12 runs) |
+| Scan shift, scan_en timing, four-state | every chain flushes | 958 bits, none wrong; passes | 964 bits, none wrong; 7,748 endpoints; passes |
+| Spare cells | within about 20 um of every cell | none | 49 clusters, 686 cells, 72.2 um2; worst cell 18.5 um from one |
+| Views read back at SS, TT, FF | no failure | `kingcup_clu`, no failure | `kingcup_clu_compact`, no failure |
 
 ## Release 1.2 (ECO 1)
 
@@ -119,38 +160,41 @@ the floorplan:
 
 ## Targets and results
 
-Figures are from run r18 (commit ae69e88), the signed-off run, unless the
-row names another run (record r09 for release 1.0).
+Base figures are from run r18 (commit ae69e88), which run r19 repeated, unless
+the row names another run (record r09 for release 1.0). The compact
+derivative's are from run r22 (commit 08919bb), its signed-off run.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Clock at SS, 5% OCV, 27 ps uncertainty | 891 ps, WNS >= 0 | +9.6 ps setup at SS (sign-off); r14: -19.6 ps, r09: -15.1 ps |
-| Hold, 8 ps uncertainty | >= 0 | +6.6 ps at FF (sign-off); r14: -0.3 ps, r09: -8.7 ps |
-| Shift mode at 10 ns | met | setup +5,535 ps at SS, hold as in func |
-| Latency, hit to assignment word | exactly 28 cycles | 28 minimum, 28 maximum (bench workload) |
-| Hit interval, sustained | one hit every 4 cycles | 4.0 cycles (bench workload) |
-| Size | about 50,000 cells | 49,650 synthesized, 58,946 placed with 1,489 hold buffers; r14: 60,947 with 1,794; r07: 66,211 with 10,025 |
-| Starting utilization | 54% | 54.1% planned |
-| Outline | 2:1 rectangle, die at most 25,962.4 um2 | die 225.72 x 115.02 um, core 221.40 x 110.70 um |
-| SLVT share | at most 32% of cells | 5.6% (own report) |
-| Sinks of score and normalizer registers | at most 24, through buffers and inverters | largest 24, none over (own report); r09: 7 over, largest 40 |
-| Per-stage balance | every stage within 180 ps of the slowest | 0 of 14 stages over (own report) |
-| Clock insertion and skew at SS | 300 ps, 40 ps | 283.9 ps, 39.4 ps (own report, sign-off parasitics); r14: 314.9 and 36.2 |
-| Clock slew, port skew | Liberty limits; within 44.55 ps of the mean | sign-off clocks check passes; worst port register 17.7 ps from the mean at SS (own report) |
-| Slew, capacitance | Liberty limits | sign-off electrical check passes |
-| Static IR drop | 3% per rail | 1.22% VDD, 1.12% VSS at 48.3 mW (sign-off ir check) |
-| DRC, LVS | clean | 0 router violations; deck DRC and LVS pass |
-| RTL against the final netlist | proved | register match and equivalence pass |
-| Scan shift, scan enable timing, four-state run | every chain flushes, scan_en met at SS and FF, no unknown control output | all 8 chains flush 958 bits with none wrong; scan_en met on 7,701 endpoints; four-state passes |
-| Mutants (bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; both survivors fail `make memory-enable` |
-| Coverage (bench) | 90% lines and branches | 100% lines, 100% branches |
+| Target | Specification | Base, run r18 (commit ae69e88) | Compact derivative, run r22 (commit 08919bb) |
+|---|---|---|---|
+| Clock at SS, 5% OCV, 27 ps uncertainty | 891 ps, WNS >= 0 | +9.6 ps setup at SS (sign-off); r14: -19.6 ps, r09: -15.1 ps | +8.8 ps setup at SS (sign-off) |
+| Hold, 8 ps uncertainty | >= 0 | +6.6 ps at FF (sign-off); r14: -0.3 ps, r09: -8.7 ps | +7.7 ps at FF (sign-off) |
+| Shift mode at 10 ns | met | setup +5,535 ps at SS, hold as in func | setup +5,588 ps at SS, hold as in func |
+| Latency, hit to assignment word | exactly 28 cycles | 28 minimum, 28 maximum (bench workload) | 28 minimum, 28 maximum (patched bench workload) |
+| Hit interval, sustained | one hit every 4 cycles | 4.0 cycles (bench workload) | 4.0 cycles (patched bench workload) |
+| Size | about 50,000 cells | 49,650 synthesized, 58,946 placed with 1,489 hold buffers; r14: 60,947 with 1,794; r07: 66,211 with 10,025 | 49,574 synthesized, 59,480 placed with 1,609 hold buffers and 686 spare cells |
+| Starting utilization | 54% | 54.1% planned | 65% for the derivative: 65.0% planned, 65.5% at placement start |
+| Outline | 2:1 rectangle, die at most 25,962.4 um2 | die 225.72 x 115.02 um, core 221.40 x 110.70 um | die 207.36 x 105.84 um (21,947.0 um2, at most 21,947.0), core 203.04 x 101.52 um |
+| SLVT share | at most 32% of cells | 5.6% (own report) | 5.0% (own report) |
+| Sinks of score and normalizer registers | at most 24, through buffers and inverters | largest 24, none over (own report); r09: 7 over, largest 40 | largest 24, none over (own report) |
+| Per-stage balance | every stage within 180 ps of the slowest | 0 of 14 stages over (own report) | 0 of 14 stages over (own report) |
+| Clock insertion and skew at SS | 300 ps, 40 ps | 283.9 ps, 39.4 ps (own report, sign-off parasitics); r14: 314.9 and 36.2 | 287.2 ps, 39.8 ps (own report, sign-off parasitics) |
+| Clock slew, port skew | Liberty limits; within 44.55 ps of the mean | sign-off clocks check passes; worst port register 17.7 ps from the mean at SS (own report) | sign-off clocks check passes; worst port register 16.9 ps from the mean at SS (own report) |
+| Slew, capacitance | Liberty limits | sign-off electrical check passes | sign-off electrical check passes |
+| Static IR drop | 3% per rail | 1.22% VDD, 1.12% VSS at 48.3 mW (sign-off ir check) | 1.06% VDD, 1.09% VSS at 48.3 mW (sign-off ir check) |
+| DRC, LVS | clean | 0 router violations; deck DRC and LVS pass | 0 router violations; deck DRC and LVS pass |
+| RTL against the final netlist | proved | register match and equivalence pass | register match and equivalence pass, spares in place |
+| Scan shift, scan enable timing, four-state run | every chain flushes, scan_en met at SS and FF, no unknown control output | all 8 chains flush 958 bits with none wrong; scan_en met on 7,701 endpoints; four-state passes | all 8 chains flush 964 bits with none wrong; scan_en met on 7,748 endpoints; four-state passes |
+| Mutants (bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; both survivors fail `make memory-enable` | 29 of 30, 19 of 20; the same two survivors |
+| Coverage (bench) | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches |
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test and generated-file check, the sign-off command's lock, design, bench, coverage and mutants checks, the memory enable monitor, the flow through placement, the floorplan and scan check, and the early sign-off run on the placed database |
-| `make signoff` | the whole flow from a clean checkout to GDS, the sign-off command in full, every own check below, the hand-off views with their read-back, and the routed picture; it fails if any step fails |
+| `make ci` | the test command: model self-test and generated-file check, the sign-off command's lock, design, bench, coverage and mutants checks, the memory enable monitor, the flow through placement, the floorplan and scan check, the early sign-off run on the placed database, ECO 1's cases and bench, and the compact derivative through global placement with its floorplan check and early sign-off run; run it as the only goal |
+| `make signoff` | from a clean checkout, the base with ECO 1 and, beside them, the compact derivative: each flow to GDS, the sign-off command in full, every own check below on each final database, the hand-off views with their read-back, and the routed pictures, with a log of each chain in `build/logs/`; it fails if any step fails; run it as the only goal |
+| `make VARIANT=compact TARGET` | any flow, check or view target below for the compact derivative, in `build/kingcup_clu_compact/`; `signoff-variant` signs off one design with its own checks and views |
+| `make congestion-map` | global-route demand against usable track length in 10 um bins, from the routing guides |
 | `make bench`, `make mutants`, `make memory-enable` | function checks alone; the last runs every bench case with a monitor on the accumulator memory pins, which the sign-off testbench may not reach |
 | `make place`, `make gds` | the flow through placement, and on through clock tree, global and detailed route, the timing ECO on extracted parasitics, fill and GDS, into `build/kingcup_clu/` |
 | `make check-floorplan`, `make stage-report`, `make clock-report`, `make vt-report`, `make fanout-report`, `make hold-report`, `make hold-step`, `make scan-en-timing`, `make scan-shift`, `make four-state` | the project's own checks and reports for what the sign-off command does not measure |
@@ -177,15 +221,36 @@ at once.
 | `tb/` | self-checking testbench and the SRAM behavioural models |
 | `tests/cases/` | bench stimulus and expected words, generated by the model; `eco1/` holds those of the patched model that differ |
 | `constraints/` | SDC for the functional and shift modes, and the flow's own |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules; `variants/` holds the compact derivative's settings and release 1.1's pin table |
 | `eco/` | ECO 1: its patches, scripts, make rules and design file |
-| `signoff/` | sign-off configurations of the base design and of ECO 1, and the locked limits |
+| `signoff/` | sign-off configurations of the base design, of ECO 1 and of the compact derivative, and the locked limits |
 | `runs/` | table of runs, a record of each, and the sign-off figures |
 
 ## Open items
 
-Nothing is on either pending list, and every own check passes on both
-databases in run r19. What is still weak or unmeasured:
+Nothing is on the pending list. Every own check passes on both databases of
+run r19 and on the compact derivative of run r22. What is still weak or
+unmeasured in the compact derivative:
+
+- Its clock skew at SS is 39.8 ps against the 40 ps limit, and its earliest
+  register is a spare flop (`spare_21_flop`, 247.4 ps). Setup keeps 8.8 ps
+  at SS and hold 7.7 ps at FF.
+- Its ECO reroute took 9.2 ps of hold from one scan path in trial run r21
+  (to -0.2 ps), more than the 9 ps margin that the base's runs set. Run r22
+  lost 1.3 ps.
+- The spare cells have not been used by a fix yet, so no metal-only ECO has
+  been routed on the derivative. Its spare flops sit on the ungated clock, so
+  a fix of a gated register needs an enable mux from spare gates.
+- The band under the first accumulator bank carries 216 nets and 112 cross
+  it on M6 (base: 154 and 79), counted by `flow/bank_crossings.py` on run
+  r22's routed DEF. The global route had no overflow.
+- In run r22 `make signoff-variant` held the placed database to the floorplan
+  check, which passed on the final one by hand. From commit 0f7edfc `make
+  signoff` checks the final database of every design.
+- The deck DRC ran on 47 of its 231 windows (the default draw), and its
+  figures beside the base's rest on the same typical-only SRAM views.
+
+What is still weak or unmeasured in the base and ECO 1:
 
 - ECO 1 used its whole margin of routed nets: 14 against a goal of 14, one
   of them a neighbour (net14429) that the router moved although the edit did
