@@ -66,7 +66,8 @@ The tree's latest branch before balancing was the link receiver's word gate
 clone at the west edge (309.7 ps), 100 um from the clock pin. ``make
 congestion-map`` (guide length against usable track length in 10 um bins)
 gives the worst bin at 66% on the horizontal layers and 60% on the vertical
-ones, against 66% and 56% in the base. The compact map is even over the
+ones, against 66% and 56% in the base (``runs/r21_congestion_map.rpt`` and
+``runs/r19_congestion_map.rpt``). The compact map is even over the
 columns, with the highest bins beside the query memory's pin edge and in the
 channel, and no bin above 0.7.
 
