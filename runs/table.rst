@@ -270,3 +270,13 @@ otherwise. Each run has a short record beside this table.
      - 0 router violations; deck DRC passes
      - 8,628.9
      - 59,480
+   * - r23
+     - 0f7edfc
+     - ``make signoff``, one process: SIGNOFF PASS for the base, ECO 1 and the compact derivative, every own check passes on all three (release 2.0)
+     - +9.6 base, +9.7 ECO 1, +8.8 compact (sign-off)
+     - 0
+     - +6.6 base and ECO 1, +7.7 compact, at FF (sign-off)
+     - 0
+     - 0 router violations; deck DRC passes, all three
+     - 8,547.0, 8,547.6, 8,628.9
+     - 58,946, 58,952, 59,480

@@ -18,15 +18,16 @@ hits enter on the west edge and results leave on the east edge. Release 1.2,
 the same function in the 225.72 x 115.02 um outline of release 1.1, is
 pictured in `doc/images/routed.png` (run r19).
 
-**Status: release 1.2 signed off; the compact derivative signed off on its
-own (run r22), and the combined sign-off of all three designs is run r23.**
-Run r19 is one `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
-229ac02, in one process. It rebuilt the release 1.1 database with the figures
-of run r18 below, and then ECO 1, the link-error clear, on that database. The
-sign-off command gives SIGNOFF PASS for both, and every own check passes on
-both databases (release 1.2 below). Run r22 built the compact derivative in a
-fresh clone of commit 08919bb and gave SIGNOFF PASS with every own check
-passing (release 2.0 below).
+**Status: signed off, release 2.0.** Run r23 is one `make signoff` in a fresh
+clone of commit 0f7edfc, in one process. It rebuilt and signed off the base
+(release 1.1's database), ECO 1 on it (release 1.2) and the compact
+derivative (release 2.0), and gave SIGNOFF PASS for all three with every own
+check passing on each database. Its figures equal runs r19 and r22 exactly,
+and the base's stage databases through the final one are byte for byte run
+r19's (run record r23). Release 1.2 came from run r19, one `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit 229ac02, and the derivative
+was first signed off alone in run r22 (commit 08919bb), whose figures it
+recorded.
 
 Run r18 is one `make signoff SIGNOFF_ARGS=--record`
 in a fresh clone of commit ae69e88, in one process, and the sign-off command
@@ -54,6 +55,13 @@ VARIANT=compact gds` builds it into `build/kingcup_clu_compact/`, and `make
 VARIANT=compact signoff-variant` signs it off and runs every own check on
 it. Its views are renamed `kingcup_clu_compact` by script, so that a library
 can hold both macros (*Kingcup-CLU integration notes*, "Release 2.0").
+
+Release 2.0 is the commit that records run r23. Its build inputs are those of commit 0f7edfc; the commits after it
+add the run's records, the documents, CI's floorplan check of the
+derivative (which names its database, see the commit message) and the
+congestion maps. The hand-off views are those of `make VARIANT=compact
+views`, in `build/kingcup_clu_compact/views/`. The figures below are those of
+runs r19 and r22, which run r23 repeated exactly.
 
 | Target | Specification | Release 1.1 and 1.2, run r19 (commit 229ac02) | Release 2.0, run r22 (commit 08919bb) |
 |---|---|---|---|
@@ -228,8 +236,8 @@ at once.
 
 ## Open items
 
-Nothing is on the pending list. Every own check passes on both databases of
-run r19 and on the compact derivative of run r22. What is still weak or
+Nothing is on the pending list. Every own check passes on all three
+databases in run r23. What is still weak or
 unmeasured in the compact derivative:
 
 - Its clock skew at SS is 39.8 ps against the 40 ps limit, and its earliest
@@ -246,7 +254,8 @@ unmeasured in the compact derivative:
   r22's routed DEF. The global route had no overflow.
 - In run r22 `make signoff-variant` held the placed database to the floorplan
   check, which passed on the final one by hand. From commit 0f7edfc `make
-  signoff` checks the final database of every design.
+  signoff` checks the final database of every design, and run r23 passed on
+  all three.
 - The deck DRC ran on 47 of its 231 windows (the default draw), and its
   figures beside the base's rest on the same typical-only SRAM views.
 
