@@ -56,10 +56,9 @@ VARIANT=compact signoff-variant` signs it off and runs every own check on
 it. Its views are renamed `kingcup_clu_compact` by script, so that a library
 can hold both macros (*Kingcup-CLU integration notes*, "Release 2.0").
 
-Release 2.0 is the commit that records run r23. Its build inputs are those of commit 0f7edfc; the commits after it
-add the run's records, the documents, CI's floorplan check of the
-derivative (which names its database, see the commit message) and the
-congestion maps. The hand-off views are those of `make VARIANT=compact
+Release 2.0 is commit 2478d24 (tag `v2.0`), which records run r23. Its build
+inputs are those of commit 0f7edfc; the commits after it add the run's records, the documents, CI's floorplan check of the
+derivative, which now names its database, and the congestion maps. The hand-off views are those of `make VARIANT=compact
 views`, in `build/kingcup_clu_compact/views/`. The figures below are those of
 runs r19 and r22, which run r23 repeated exactly.
 
