@@ -73,6 +73,7 @@ include flow/checks.mk
 include flow/fanout.mk
 include tb/memory_enable.mk
 include eco/eco1.mk
+include eco/eco2.mk
 endif
 
 # Early sign-off of a placed database

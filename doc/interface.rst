@@ -336,10 +336,43 @@ Accumulation
 
 Each cluster c = 16 * region + slot has three sums per event: energy SE,
 ``SX = sum of x * energy`` and ``SY = sum of y * energy``, each kept modulo
-2^32. A hit that is not under threshold adds to the sums of its region and
-winning slot in its event. Under-threshold hits and dropped hits add nothing. A
-cluster is *touched* in an event when at least one hit was added to it. Every
-event starts with all clusters cleared.
+2^32. A hit that is not under threshold and whose energy field is not zero
+adds to the sums of its region and winning slot in its event. Under-threshold
+hits, hits with energy zero and dropped hits add nothing. A cluster is
+*touched* in an event when at least one hit was added to it. Every event
+starts with all clusters cleared.
+
+The front end sends a hit from a masked calorimeter cell with energy zero, so
+that its position still gets an assignment. Such a hit is handled like any
+other hit in every other respect:
+
+* its assignment word is unchanged, with its slot, confidence, under flag,
+  event and index;
+* it counts as an accepted hit of its event for the hit index of the hits
+  after it;
+* a type 1 hit with energy zero ends its event;
+* an event whose only hits had energy zero touched no cluster, so it sends the
+  empty word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hits of one event to cluster c, in arrival order
+     - cluster word of c
+   * - energy 0, not under threshold
+     - none
+   * - energy 0, then energy 5, both not under threshold
+     - SE = 5, sums of the second hit only
+   * - energy 5, then energy 0, both not under threshold
+     - SE = 5, sums of the first hit only
+   * - energy with exactly one bit set (0x0001 to 0x8000), not under threshold
+     - SE equals that energy, as for every nonzero energy
+   * - energy 0, under threshold
+     - none, as for every hit under threshold
+
+Releases 1.1, 1.2 and 2.0 keep the earlier rule, in which a hit with energy
+zero that is not under threshold touches its cluster, so its cluster word is
+sent with zero sums. Release 2.1 has the rule above.
 
 Cluster stream
 --------------
@@ -372,7 +405,9 @@ Cut stream
 ~~~~~~~~~~
 
 Let the next event end come in cycle t_n, and ``g = t_n - t_e`` (at least 1).
-An event with n touched clusters is streamed as follows:
+An event with n touched clusters is streamed as follows (in release 2.1 a
+cluster that only hits with energy zero reached is not touched and does not
+count in n):
 
 * n = 0: one word, empty and last, in cycle t_e + 36;
 * n < g: all n words, the last with the last bit, as above;
@@ -385,6 +420,14 @@ An event with n touched clusters is streamed as follows:
 
 The next event's stream then starts in cycle t_n + 36 as usual. With events at
 least 504 cycles apart, no stream is ever cut.
+
+Because hits with energy zero no longer count in n, the rule can decide
+whether an event ended early is cut. For example, an event with four clusters
+reached by nonzero hits and two more reached only by hits with energy zero,
+followed by the next event end at g = 5, has n = 4 in release 2.1 and is sent
+whole, while releases 1.1 to 2.0 count n = 6, send the first four of its six
+clusters in ascending order and then the closing word, and set the link-error
+flag.
 
 Reset
 -----
