@@ -121,13 +121,15 @@ signoff-variant: gds
 
 # Full sign-off from a clean checkout: the base (release 1.1) with ECO 1 on
 # its routed database (release 1.2), and beside them the compact derivative
-# (release 2.0). Run it as the only goal. The two chains share only the
-# patched sources, which are made first, and each writes a log of its own in
-# build/logs; the target fails if any step of either failed.
+# (release 2.0) with ECO 2 on its routed database (release 2.1). Run it as
+# the only goal. The two chains share only the patched sources, which are
+# made first, and each writes a log of its own in build/logs; the target
+# fails if any step of either failed.
 SIGNOFF_LOGS := build/logs
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory VARIANT=base eco1-src
+	$(MAKE) --no-print-directory VARIANT=compact eco2-src
 	status=0; \
 	( status=0; \
 	  $(MAKE) --no-print-directory VARIANT=base signoff-variant || { echo "base sign-off failed"; status=1; }; \
@@ -135,16 +137,20 @@ signoff:
 	    $(MAKE) --no-print-directory VARIANT=base $$target || { echo "$$target failed"; status=1; }; \
 	  done; \
 	  exit $$status ) > $(SIGNOFF_LOGS)/signoff_base.log 2>&1 & base=$$!; \
-	( $(MAKE) --no-print-directory VARIANT=compact signoff-variant || { echo "compact sign-off failed"; exit 1; } ) \
-	  > $(SIGNOFF_LOGS)/signoff_compact.log 2>&1 & compact=$$!; \
+	( status=0; \
+	  $(MAKE) --no-print-directory VARIANT=compact signoff-variant || { echo "compact sign-off failed"; status=1; }; \
+	  for target in eco2-signoff eco2-checks eco2-views; do \
+	    $(MAKE) --no-print-directory VARIANT=compact $$target || { echo "$$target failed"; status=1; }; \
+	  done; \
+	  exit $$status ) > $(SIGNOFF_LOGS)/signoff_compact.log 2>&1 & compact=$$!; \
 	wait $$base || status=1; \
 	wait $$compact || status=1; \
 	for log in $(SIGNOFF_LOGS)/signoff_base.log $(SIGNOFF_LOGS)/signoff_compact.log; do \
-	  echo "== $$log"; grep -E "^SIGNOFF |failed$$|^views rename|^check_floorplan:" $$log; \
+	  echo "== $$log"; grep -E "^SIGNOFF |failed$$|^views rename|^check_floorplan:|^eco2 timing" $$log; \
 	done; \
 	exit $$status
 
 clean:
-	rm -rf build/kingcup_clu build/kingcup_clu_compact build/eco1 build/signoff
+	rm -rf build/kingcup_clu build/kingcup_clu_compact build/eco1 build/eco2 build/signoff
 
 endif

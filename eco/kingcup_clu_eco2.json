@@ -45,12 +45,12 @@
       "+test=workload",
       "+test=config_order",
       "+test=spacing",
-      "+test=short_events",
+      "+test=eco2/zero_energy",
       "+test=back_to_back",
       "+test=eco1/shift_swap",
       "+test=reset_mid",
       "+test=eco1/reset_random",
-      "+test=saturation",
+      "+test=eco2/saturation",
       "+test=eco1/random",
       "+test=frame_ends",
       "+test=eco1/link_clear"

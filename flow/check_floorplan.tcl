@@ -197,15 +197,35 @@ if {$::env(PIN_ORDER_TABLE) ne ""} {
 # Spare cells
 # Each cluster holds the planned kinds, fixed, with every input on the
 # cluster's tie cell and every gate output open, and each standard cell of
-# the design has a cluster within the planned reach.
+# the design has a cluster within the planned reach. A spare that a
+# metal-only ECO used (named in SPARE_USED, one per line) may carry signals
+# instead, and the reach of each kind it used counts only from clusters that
+# still hold that kind free.
 if {[info exists ::env(SPARE_KINDS)] && $::env(SPARE_KINDS) ne ""} {
     set reach [expr {round($::env(SPARE_REACH_UM) * [$block getDbUnitsPerMicron])}]
+    set used {}
+    if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+        set channel [open $::env(SPARE_USED)]
+        foreach line [split [read $channel] \n] {
+            if {[string trim $line] ne ""} { dict set used [string trim $line] 1 }
+        }
+        close $channel
+    }
     set clusters {}
     set problems {}
+    set used_found 0
+    set exhausted {}
     foreach inst [$block getInsts] {
         if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> index role]} continue
         dict lappend clusters $index $inst
         if {![$inst isFixed]} { lappend problems "[$inst getName] not fixed" }
+        set is_used [dict exists $used [$inst getName]]
+        if {$is_used} {
+            incr used_found
+            set kind [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}]
+            dict lappend exhausted $kind $index
+        }
+        set signal_inputs 0
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
             set net [$iterm getNet]
@@ -214,14 +234,22 @@ if {[info exists ::env(SPARE_KINDS)] && $::env(SPARE_KINDS) ne ""} {
             if {[$iterm isInputSignal]} {
                 if {$role eq "flop" && $pin in {CLK SE SI}} continue
                 if {$net eq "NULL" || [$net getName] ne "spare_${index}_tie_lo"} {
+                    if {$is_used && $net ne "NULL"} { incr signal_inputs; continue }
                     lappend problems "[$inst getName]/$pin not on its tie cell"
                 }
-            } elseif {$role ne "flop" && $net ne "NULL"} {
+            } elseif {$role ne "flop" && $net ne "NULL" && !$is_used} {
                 lappend problems "[$inst getName]/$pin drives [$net getName]"
+            } elseif {$role ne "flop" && $is_used && $net eq "NULL"} {
+                lappend problems "[$inst getName]/$pin is open although the spare is used"
             }
         }
+        if {$is_used && !$signal_inputs} { lappend problems "[$inst getName] is used but has no input off its tie cell" }
+    }
+    if {$used_found != [dict size $used]} {
+        lappend problems "[expr {[dict size $used] - $used_found}] used spares not found"
     }
     set centers {}
+    set center_index {}
     dict for {index insts} $clusters {
         set kinds [lsort [lmap inst $insts {regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}}]]
         set planned [lsort [concat $::env(SPARE_KINDS) SDFHx1 TIELOx1]]
@@ -230,12 +258,37 @@ if {[info exists ::env(SPARE_KINDS)] && $::env(SPARE_KINDS) ne ""} {
         set x1 [tcl::mathfunc::max {*}[lmap inst $insts {[$inst getBBox] xMax}]]
         set box [[lindex $insts 0] getBBox]
         lappend centers [list [expr {($x0 + $x1) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend center_index $index
     }
     verdict [expr {[dict size $clusters] > 0 && ![llength $problems]}] \
-        "[dict size $clusters] spare clusters complete, fixed, tied and open[expr {[llength $problems] ? ", [llength $problems] problems, first [lrange $problems 0 2]" : ""}]"
+        "[dict size $clusters] spare clusters complete, fixed, tied and open[expr {[dict size $used] ? ", [dict size $used] spares used" : ""}][expr {[llength $problems] ? ", [llength $problems] problems, first [lrange $problems 0 2]" : ""}]"
+
+    # Clusters that hold no free spare of a used kind
+    set planned_count [dict create]
+    foreach kind $::env(SPARE_KINDS) { dict incr planned_count $kind }
+    set empty_of [dict create]
+    dict for {kind indices} $exhausted {
+        set count [dict create]
+        foreach index $indices { dict incr count $index }
+        dict for {index taken} $count {
+            if {$taken >= [dict get $planned_count $kind]} { dict lappend empty_of $kind $index }
+        }
+    }
+
+    proc nearest {x y centers center_index skip} {
+        set best -1
+        set best_index {}
+        foreach center $centers index $center_index {
+            if {$index in $skip} continue
+            set distance [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
+            if {$best < 0 || $distance < $best} { set best $distance; set best_index $index }
+        }
+        return [list $best $best_index]
+    }
     set worst 0
     set beyond 0
     set cells 0
+    set worst_kind {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [string match spare_* [$inst getName]] ||
@@ -244,17 +297,21 @@ if {[info exists ::env(SPARE_KINDS)] && $::env(SPARE_KINDS) ne ""} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set nearest -1
-        foreach center $centers {
-            set distance [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
-            if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
+        lassign [nearest $x $y $centers $center_index {}] far nearest_index
+        set kind_far {}
+        dict for {kind skip} $empty_of {
+            if {$nearest_index ni $skip} continue
+            set distance [lindex [nearest $x $y $centers $center_index $skip] 0]
+            if {$distance > $far} { set far $distance; set kind_far $kind }
         }
-        if {$nearest > $worst} { set worst $nearest }
-        if {$nearest > $reach} { incr beyond }
+        if {$far > $worst} { set worst $far; set worst_kind $kind_far }
+        if {$far > $reach} { incr beyond }
     }
     verdict [expr {$cells > 0 && $beyond == 0}] \
-        [format "%d of %d cells beyond %.0f um of a spare cluster (worst %.1f um, x plus y)" \
-             $beyond $cells $::env(SPARE_REACH_UM) [microns_of $block $worst]]
+        [format "%d of %d cells beyond %.0f um of a spare cluster%s (worst %.1f um, x plus y%s)" \
+             $beyond $cells $::env(SPARE_REACH_UM) \
+             [expr {[dict size $empty_of] ? " with each kind free" : ""}] [microns_of $block $worst] \
+             [expr {$worst_kind ne "" ? ", $worst_kind" : ""}]]
 }
 
 # Routing layers
