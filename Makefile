@@ -83,8 +83,9 @@ early: $(EARLY_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_ODB) --out $(EARLY_OUT)
 
 # Continuous integration: function checks, flow through placement, early
-# sign-off, the patched model and bench of ECO 1, and the compact derivative
-# through global placement with its floorplan check and early sign-off
+# sign-off, the patched model and bench of ECO 1, the compact derivative
+# through global placement with its floorplan check and early sign-off, and
+# the patched model and bench of ECO 2
 # Run it as the only goal.
 .PHONY: ci-base ci-compact
 ci:
@@ -96,6 +97,8 @@ ci-base: model-test mutants memory-enable place check-floorplan early eco1-cases
 ci-compact: $(GPL_ODB)
 	$(MAKE) --no-print-directory check-floorplan PLACE_ODB=$(GPL_ODB) CHECK_ODB=$(GPL_ODB)
 	$(MAKE) --no-print-directory early EARLY_ODB=$(GPL_ODB)
+	$(MAKE) --no-print-directory eco2-cases
+	$(MAKE) --no-print-directory eco2-bench
 
 # Sign-off of the design that VARIANT names: the sign-off command, then the
 # project's own checks, the hand-off views, their read-back and the layout

@@ -10,7 +10,11 @@ independent reading of the link-error clear of ECO 1 against the interface
 and the patched RTL, with a stand-alone simulation of the changed units.
 Findings 25 to 37 came from an independent reading of the compact
 derivative's plan (specification, "Compact derivative") against the
-requirements. Every finding below was worked through a
+requirements. Findings 38 to 43 came from an independent reading of ECO 2's
+rule (release 2.1) against the interface, the patched RTL and the
+derivative's routed database, with simulations of the patched RTL and of
+mutant copies, from the writing of its bench cases and from its first
+routed database. Every finding below was worked through a
 concrete case. The plan, and from it the specification, was changed for each
 accepted finding. The last column names the bench run (a ``+test=`` run of the
 top-level testbench) or the flow run that covers it.
@@ -293,3 +297,33 @@ top-level testbench) or the flow run that covers it.
      - minor
      - Corrected in the plan.
      - text only
+   * - 38
+     - ECO 2's first design file ran the old cases on the patched RTL. The saturation case has 49 hits with energy zero that are not under threshold, 23 of its clusters are reached only by them, and its cluster word at cycle 1761 (cluster 32, SE = 0) is not sent under the new rule. No run had energies with one bit set beyond bits 0 and 2, so a detector that drops bit 15 passed every run.
+     - major
+     - The model has the rule (ECO 2's model patch), the saturation case is regenerated under ``tests/cases/eco2/``, and the new run ``eco2/zero_energy`` covers the interface's cases and every single-bit energy, with a generator check that zeroing each of those hits changes the stream.
+     - ``make VARIANT=compact eco2-cases`` and ``eco2-bench`` (15 of 15 bench items); a scratch bench with each detector input stuck at 0 or 1 failed all 32 on ``eco2/zero_energy``
+   * - 39
+     - The first routed ECO database changed wires and vias on V4 to M6 (14 nets, one of them the neighbour ``net14302``), although the change was planned on M1 to M4. The incremental global route gave guides on M5 and M6 to some changed nets, and the detailed router left the guides' layers when it was allowed up to M7.
+     - major
+     - Layers above ``ECO2_TOP_LAYER`` get no global-route capacity in the edit, and the edit stops on a guide above it. The detailed route runs with M4 as its top layer, with the ports above M4 held as special nets and the other nets' guides above M4 removed for that session only.
+     - change report and frozen check of run r24
+   * - 40
+     - The specification still said that every hit over threshold adds its energy and makes a read and a write, and the memory enable monitor allowed both for every accepted hit. A copy that keeps ``valid_26 <= valid_25`` and gates only the touched flag gives the same cluster words, so it passed the bench and the monitor while making 49 more writes in the saturation case.
+     - minor
+     - The specification states the rule under "Function in brief" and "Accumulation and streaming". ECO 2's testbench patch marks no access as due for a hit with energy zero.
+     - ``memory-enable`` on ECO 2 (12 of 12 runs); the copy above fails ``eco2/zero_energy`` at cycle 2709 and ``eco2/saturation`` at 1739
+   * - 41
+     - The bench holds twelve runs at most and ECO 1 used the last place, so ECO 2's new run has no place of its own.
+     - minor
+     - ``eco2/zero_energy`` replays the ``short_events`` scenario word for word from its seed, with a generator check that its first part equals ``short_events``, and ECO 2's design file names it in place of ``short_events``. A further ECO needs a testbench change for its own run.
+     - ``make VARIANT=compact eco2-cases``
+   * - 42
+     - The testbench's own link-error and stream-length checks count every accepted hit, so for release 2.1 they are looser than the rule. The expected words carry the exact flags and streams, so nothing passes that the rule forbids.
+     - minor
+     - No change, since the locked testbench serves releases 1.2 and 2.0.
+     - ``eco2-bench`` (expected words of every run)
+   * - 43
+     - A cluster holds one spare of most kinds, and the clusters are planned at a 17 um reach, so a used kind leaves no second cluster in reach. ECO 2 needs 14 gates next to the stage-25 registers, where only cluster 33 lies within 20 um, and after it 987 of 58,794 cells are beyond 20 um of a cluster with a free NAND2, NAND3 or AND2 (worst 34.0 um).
+     - major
+     - No change to release 2.0, whose layout is frozen. The floorplan check counts each used kind's reach from the clusters that still hold it and fails, and the miss stands in the pending list. A later derivative needs two of each kind per cluster, or a choice of spares that keeps every kind in reach.
+     - floorplan check of the ECO 2 database, run r24

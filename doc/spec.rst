@@ -33,8 +33,10 @@ The assignment word leaves the east edge exactly 28 cycles after the hit
 entered on the west edge, which is one bunch crossing and fixed by the
 trigger's latency budget. Hits whose confidence is below the region's
 threshold are flagged and not accumulated. The others add their energy and
-energy-weighted x and y to the cluster (region, slot) of their event. When an
-event ends, its touched clusters stream out on the cluster port, one a cycle.
+energy-weighted x and y to the cluster (region, slot) of their event. From
+release 2.1 a hit whose energy is zero is not accumulated either, although
+its assignment word is sent as before. When an event ends, its touched
+clusters stream out on the cluster port, one a cycle.
 
 Rates
 ~~~~~
@@ -178,7 +180,44 @@ at edges t_e + 31 and t_e + 32, and the next access to that bank is a hit of
 the event after next. A reset keeps to the same rule. When ``rst_n`` is low in
 cycle r, the accesses up to edge r + 1 still belong to words from before the
 reset, whose results are dropped, and from edge r + 2 both enables stay low
-until words that arrived after the reset reach the accumulator.
+until words that arrived after the reset reach the accumulator. From release
+2.1 a hit with energy zero makes neither the read nor the write.
+
+Zero-energy hits
+~~~~~~~~~~~~~~~~
+
+The front end sends hits from masked cells with energy zero, so that their
+positions still get assignments. Up to release 2.0 such a hit touched its
+cluster like any other and the event streamed a word with zero sums for it.
+From release 2.1 it leaves the accumulator at stage 26: ``valid_26`` is loaded
+with ``valid_25`` and a nonzero ``energy_25``, so the hit makes no flag lookup,
+no read and no write, and its cluster is not touched unless a nonzero hit
+reaches it. Everything before stage 26 is unchanged. The assignment word, the
+hit index and the event end come from other units, and the stage-26
+registers still load, because their clock gate is enabled by ``valid_25``.
+The rule with its cases is in the interface document ("Accumulation").
+
+The change was made as ECO 2, by metal only, on the signed-off database of
+release 2.0, with the derivative's spare cells. Stage 26 was chosen because it
+is the stage whose valid sets the touched flag. Gating ``valid_27`` or later
+would still set the flag of a zero hit, so its zero word would still stream,
+and a later hit to that cluster would read the bank's stale sums, since the
+zero hit never wrote them. The zero detector is a NAND of the 16 bits, built
+from 14 spare gates of three clusters next to the ``energy_25`` registers:
+
+- two NAND3, two NAND2 and two OAI21 (with A2 left on the tie net, a NAND2)
+  take 14 bits at the registers' QN pins, in groups along the register
+  column;
+- bits 6 and 8 are taken true, behind their inverters, by a NOR2, because
+  the QN net of bit 6 runs on M5;
+- three NOR2 and two AND2 join the groups into two zero flags;
+- an inverter on the old D net of ``valid_26`` and an AOI21 give
+  ``valid_25 && nonzero`` as NOT(zero OR NOT valid), with the reset kept in
+  the old NOR2.
+
+The shortest path from an ``energy_25`` register to ``valid_26`` passes four
+gates, which covers the 38 ps by which ``valid_26`` is clocked after those
+registers at FF.
 
 Link-error flag
 ---------------
@@ -616,3 +655,29 @@ flag, and one more run:
        1 to 3 after a clear word, a clear word while a stream is sent and
        while one is cut, closing words in c, c + 1 and c + 2, a dropped
        target-3 word, and clear words right after a reset
+
+From release 2.1 ECO 2's bench runs the RTL and model with ECO 1's and then
+ECO 2's patches. Every case of ECO 1's design file was run through the new
+model, and only ``saturation`` changes: 23 of its clusters are reached only by
+its 49 hits with energy zero, so its stream loses those 23 words, and the new
+copy is ``tests/cases/eco2/saturation``. The bench takes twelve runs at most,
+so the new run replays ``short_events`` word for word first and takes its
+place in the design file. ECO 2's memory enable monitor marks no access as due
+for a hit with energy zero.
+
+.. list-table:: ECO 2 bench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - ``eco2/zero_energy``
+     - the ``short_events`` scenario, then zero energies mixed with others at
+       the full rate, one cluster hit with energy zero before and after a
+       nonzero hit over stale sums of an earlier event, events whose only
+       hits have energy zero (ended by a type 1 hit with energy zero, and
+       under threshold), an early end whose cut the rule decides (the
+       interface's example), a reset with zero hits in flight, and the 16
+       single-bit energies, each shown to change the stream
+   * - ``eco2/saturation``
+     - ``saturation`` under the rule

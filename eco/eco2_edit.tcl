@@ -5,9 +5,11 @@ load_checkpoint $::env(ECO2_BASE_ODB)
 set ::clock_tree_built 1
 read_checked_sdc $flow_sdc
 source $platform_dir/setRC.tcl
-# The change is routed no higher than ECO2_TOP_LAYER, so that the layers
-# above keep their masks. The incremental global route still offers the
-# layers above unless their capacity is taken away.
+# The changed nets' global routes stay on ECO2_TOP_LAYER and below, since the
+# incremental global route offers the layers above unless their capacity is
+# taken away. The detailed router can still leave a guide's layers where the
+# lower layers are full, so the layers that the change touches are reported
+# after the route and listed in the frozen table.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set top_level [[[ord::get_db_tech] findLayer $::env(ECO2_TOP_LAYER)] getRoutingLevel]

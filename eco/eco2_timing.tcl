@@ -29,6 +29,7 @@ source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 read_checked_sdc $::env(ECO2_TIMING_SDC)
 
+
 # Nets that the change touched
 # The list holds every net whose wiring differs between the derivative and
 # the routed ECO database, neighbours moved by the router included. A net
@@ -43,24 +44,51 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+proc before_worst {check} {
+    global report_dir mode corner
+    set channel [open $report_dir/eco2_timing_before_${mode}_$corner.rpt]
+    set text [read $channel]
+    close $channel
+    if {![regexp "before $mode $check at $corner: worst (\\S+) ps" $text -> value]} {
+        error "eco2 timing: no $check figure in the report of the derivative"
+    }
+    return $value
+}
+
+# Slack, start and end of the worst path, read at once, since the next
+# search frees the paths of the last one
+proc worst_path {args} {
+    set path [lindex [find_timing_paths {*}$args -scenes $::corner -sort_by_slack] 0]
+    if {![llength $path]} { return {} }
+    return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]]]
+}
+
 set report [open $report_dir/eco2_timing_${label}_${mode}_$corner.rpt w]
-sta::redirect_file_begin $report_dir/eco2_timing_paths_${label}_${mode}_$corner.rpt
+set paths [open $report_dir/eco2_timing_paths_${label}_${mode}_$corner.rpt w]
+close $paths
 set failed 0
 foreach {delay check} {max setup min hold} {
     set worst [expr {[sta::worst_slack_scene [sta::find_scene $corner] $delay] * 1e12}]
     set through_worst {}
     set lines {}
     foreach net $touched {
-        set path [lindex [find_timing_paths -through $net -path_delay $delay -scenes $corner -sort_by_slack] 0]
-        if {![llength $path]} {
-            lappend lines [format "  %-40s untimed" [get_full_name $net]]
+        set found [worst_path -through $net -path_delay $delay]
+        set clock_pins [get_pins -quiet -of_objects $net -filter "direction == input && name == CLK"]
+        if {![llength $found] && [llength $clock_pins]} {
+            # A clock net is timed by the paths from and to the registers it clocks
+            set registers [get_cells -of_objects $clock_pins]
+            set found [worst_path -from $registers -path_delay $delay]
+            set other [worst_path -to $registers -path_delay $delay]
+            if {![llength $found] || ([llength $other] && [lindex $other 0] < [lindex $found 0])} { set found $other }
+        }
+        if {![llength $found]} {
+            lappend lines [format "  %-40s untimed (constant)" [get_full_name $net]]
             continue
         }
-        set slack [expr {[get_property $path slack] * 1e12}]
+        lassign $found slack start end
         if {$through_worst eq "" || $slack < $through_worst} { set through_worst $slack }
-        lappend lines [format "  %-40s %8.1f ps  %s -> %s" [get_full_name $net] $slack \
-            [get_full_name [get_property $path startpoint]] \
-            [get_full_name [get_property $path endpoint]]]
+        lappend lines [format "  %-40s %8.1f ps  %s -> %s" [get_full_name $net] $slack $start $end]
     }
     set through_text [expr {$through_worst eq "" ? "none" : [format %.1f $through_worst]}]
     set summary [format "%s %s %s at %s: worst %.1f ps, worst through %d touched nets %s ps" \
@@ -68,14 +96,20 @@ foreach {delay check} {max setup min hold} {
     puts "eco2 timing: $summary"
     puts $report $summary
     puts $report [join $lines \n]
-    if {$worst < 0 || ($through_worst ne "" && $through_worst < 0)} { incr failed }
+    # The change fails on a negative slack through a touched net, or on a
+    # worst slack below the derivative's at the same corner and mode.
+    if {$label eq "after"} {
+        set before_worst [before_worst $check]
+        if {($through_worst ne "" && $through_worst < 0) || ($worst < 0 && $worst < $before_worst - 0.05)} { incr failed }
+    }
+    sta::redirect_file_append_begin $report_dir/eco2_timing_paths_${label}_${mode}_$corner.rpt
     if {[llength $touched]} {
         report_checks -through $touched -path_delay $delay -scenes $corner -group_path_count 5 -format end
         report_checks -through $touched -path_delay $delay -scenes $corner
     }
     report_checks -path_delay $delay -scenes $corner -group_path_count 10 -format end
+    sta::redirect_file_end
 }
-sta::redirect_file_end
 close $report
 
 # No repair is scripted: sizing or a buffer would add or resize cells, which

@@ -288,7 +288,12 @@ if {[info exists ::env(SPARE_KINDS)] && $::env(SPARE_KINDS) ne ""} {
     set worst 0
     set beyond 0
     set cells 0
-    set worst_kind {}
+    set kind_worst [dict create]
+    set kind_beyond [dict create]
+    dict for {kind skip} $empty_of {
+        dict set kind_worst $kind 0
+        dict set kind_beyond $kind 0
+    }
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [string match spare_* [$inst getName]] ||
@@ -298,20 +303,26 @@ if {[info exists ::env(SPARE_KINDS)] && $::env(SPARE_KINDS) ne ""} {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         lassign [nearest $x $y $centers $center_index {}] far nearest_index
-        set kind_far {}
-        dict for {kind skip} $empty_of {
-            if {$nearest_index ni $skip} continue
-            set distance [lindex [nearest $x $y $centers $center_index $skip] 0]
-            if {$distance > $far} { set far $distance; set kind_far $kind }
-        }
-        if {$far > $worst} { set worst $far; set worst_kind $kind_far }
+        if {$far > $worst} { set worst $far }
         if {$far > $reach} { incr beyond }
+        dict for {kind skip} $empty_of {
+            set distance $far
+            if {$nearest_index in $skip} { set distance [lindex [nearest $x $y $centers $center_index $skip] 0] }
+            if {$distance > [dict get $kind_worst $kind]} { dict set kind_worst $kind $distance }
+            if {$distance > $reach} { dict incr kind_beyond $kind }
+        }
     }
     verdict [expr {$cells > 0 && $beyond == 0}] \
-        [format "%d of %d cells beyond %.0f um of a spare cluster%s (worst %.1f um, x plus y%s)" \
-             $beyond $cells $::env(SPARE_REACH_UM) \
-             [expr {[dict size $empty_of] ? " with each kind free" : ""}] [microns_of $block $worst] \
-             [expr {$worst_kind ne "" ? ", $worst_kind" : ""}]]
+        [format "%d of %d cells beyond %.0f um of a spare cluster (worst %.1f um, x plus y)" \
+             $beyond $cells $::env(SPARE_REACH_UM) [microns_of $block $worst]]
+
+    # Reach of each kind that a cluster no longer holds free
+    dict for {kind skip} $empty_of {
+        verdict [expr {[dict get $kind_beyond $kind] == 0}] \
+            [format "%d of %d cells beyond %.0f um of a cluster with a free %s (worst %.1f um; none left in cluster %s)" \
+                 [dict get $kind_beyond $kind] $cells $::env(SPARE_REACH_UM) $kind \
+                 [microns_of $block [dict get $kind_worst $kind]] [join [lsort -integer $skip] {, }]]
+    }
 }
 
 # Routing layers

@@ -29,6 +29,21 @@ kingcup_clu_compact,setup_slack_ns,0.008807
 kingcup_clu_compact,synth_cells,49574
 kingcup_clu_compact,timed_endpoints,32008
 kingcup_clu_compact,wire_length_um,294098
+kingcup_clu_compact_eco2,bench_hit_interval_cycles,4
+kingcup_clu_compact_eco2,bench_latency_max_cycles,28
+kingcup_clu_compact_eco2,bench_latency_min_cycles,28
+kingcup_clu_compact_eco2,cell_area_um2,8628.9
+kingcup_clu_compact_eco2,core_area_um2,20612.6
+kingcup_clu_compact_eco2,die_area_um2,21947
+kingcup_clu_compact_eco2,excepted_endpoints,0
+kingcup_clu_compact_eco2,exceptions,2
+kingcup_clu_compact_eco2,hold_slack_ns,0.007037
+kingcup_clu_compact_eco2,period_ns,0.891
+kingcup_clu_compact_eco2,power_mw,48.3202
+kingcup_clu_compact_eco2,setup_slack_ns,0.008807
+kingcup_clu_compact_eco2,synth_cells,49698
+kingcup_clu_compact_eco2,timed_endpoints,32008
+kingcup_clu_compact_eco2,wire_length_um,294504
 kingcup_clu_eco1,bench_hit_interval_cycles,4
 kingcup_clu_eco1,bench_latency_max_cycles,28
 kingcup_clu_eco1,bench_latency_min_cycles,28

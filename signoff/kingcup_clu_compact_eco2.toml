@@ -15,11 +15,16 @@ synth = "$build/synth/1_synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
-# Base layers of the derivative, changed only on the layers below
+# Base layers of the derivative, and its masks above M6. The change's global
+# routes stay on M4 and below, and the detailed router takes some of them up
+# to M6 beside the spare clusters (eco/eco2_edit.tcl), so the change may touch
+# M1 to M6 and V1 to V5. The layers listed here are those that the frozen
+# check holds unchanged: every layer from V6 up, the power layers M8 and M9
+# among them.
 [frozen]
 start = "$base/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 # The derivative's outline (Kingcup-CLU specification, "Compact derivative")
 [[goal]]
@@ -43,10 +48,15 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Nets of the change, counted from the netlist difference (to be set)
+# Nets of the change, counted from the netlist difference: 14 new nets (the
+# spare outputs), 17 nets whose pins change (14 QN nets and 2 true nets of
+# energy_25 that gain a spare input, and the old D net of valid_26, which
+# loses the register and gains the spare inverter), and the tie nets of the 3
+# clusters used, 34 in all. The router also moves neighbours' wires (2 in the
+# trial on run r23's database), so 4 more are allowed.
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 38
 
 # Functional mode at 891 ps, scan held off
 [[mode]]
