@@ -141,6 +141,73 @@ the tree nor a chain. A fix that replaces a gated register must build its
 enable from spare gates. After a fix the block's views must be written and
 read back again, since the netlist, the timing models and the SPEF change.
 
+Release 2.1: zero-energy hits (ECO 2)
+-------------------------------------
+
+Release 2.1 replaces release 2.0 with one change of function: a hit whose
+energy field is zero adds nothing and touches no cluster, so an event no
+longer streams a cluster word with zero sums for a masked cell, and such a
+word no longer takes a stream slot or counts towards a cut
+(*Kingcup-CLU interface*, "Accumulation" and "Cluster stream"). The hit's
+assignment word, its hit index and an event end that it carries are as
+before, and an event whose only hits had energy zero sends the empty word.
+Releases 1.1, 1.2 and 2.0 keep the old rule, and release 1.2 does not get
+the change, since it has no spare cells. The figures of this section come
+from run r24, the ECO's signed-off trial on run r23's database of the
+derivative.
+
+The change was made by metal only on the signed-off database of release
+2.0. No cell was added, removed, moved or resized: 14 spare gates of clusters
+33, 40 and 37, beside the accumulator's stage-25 registers at x = 155 to
+175 um and y = 87 to 104 um, now form a zero detector on ``energy_25`` and
+gate ``valid_26``. The used spares are listed in the ECO's report
+``eco2_spares_used.txt`` and named ``spare_<cluster>_<kind>`` as before. Their
+do-not-touch marks are set again, and the other 672 spare cells are as they
+were, so a later fix can use them the same way. Note that the nearest
+clusters no longer hold a free NAND2, NAND3, AND2, OAI21, AOI21 or NOR2 next
+to the accumulator: a later fix there reaches up to 34 um for those kinds.
+
+.. list-table:: What changes for the chip from release 2.0 to 2.1 (run r24)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - function
+     - a hit with energy zero that is not under threshold touches its cluster
+     - it touches no cluster
+   * - LEF (outline, pins, blockages)
+     - ``kingcup_clu_compact.lef``
+     - the same file, byte for byte
+   * - netlist, Liberty, SPEF, GDS
+     - release 2.0's
+     - new files: 14 spares rewired, and the timing arcs and parasitics that follow
+   * - masks of the macro
+     - release 2.0's
+     - M1 to M6 and V1 to V5 differ; V6 to M9 are release 2.0's
+   * - setup at SS, hold at FF (sign-off)
+     - +8.8 ps, +7.7 ps
+     - +8.8 ps, +7.0 ps
+   * - mean register clock arrival R at SS, TT, FF
+     - 264.4, 203.6, 171.7 ps
+     - 264.5, 203.6, 171.7 ps
+   * - clock insertion and skew at SS
+     - 287.2 ps, 39.8 ps
+     - 287.2 ps, 39.8 ps
+   * - power on the workload at TT, IR drop
+     - 48.3 mW, 1.09%
+     - 48.3 mW, 1.09%
+
+An integrator who has placed release 2.0 changes nothing in the floorplan,
+the pin routing, the power connection or the chip clock tree, and takes the
+new netlist, Liberty models, SPEF and GDS. The port budgets in the SDC of
+both modes are unchanged; their reference register follows the mean clock
+arrival, which moved by 0.1 ps at SS because one clock leaf net was routed
+again beside the change. ``make VARIANT=compact eco2-views`` writes the views
+into ``build/eco2/views/`` under the name ``kingcup_clu_compact``, and reads
+them back at SS, TT and FF. In run r24 neither found a failure.
+
 Outline and pins
 ----------------
 

@@ -219,6 +219,20 @@ The shortest path from an ``energy_25`` register to ``valid_26`` passes four
 gates, which covers the 38 ps by which ``valid_26`` is clocked after those
 registers at FF.
 
+Each gate takes the nearest free spare of its kind to the mean of the cells
+that it joins, the two gates at ``valid_26`` first. That gives eight spares of
+cluster 33, four of cluster 40 and two of cluster 37 (run r24). The change
+adds 14 nets, changes the pins of 17 and frees the tie nets of the three
+clusters, 34 nets in all. Their global routes are kept to M4, but the
+detailed router takes some of them up to M6 beside cluster 33, where M2 to
+M4 are full, and a lower top layer for the router stops it on the ports and
+guides above that layer. So the change touches M1 to M6 and V1 to V5, and V6
+to M9 keep release 2.0's masks. After the change, cluster 33 holds no free
+NAND2, NAND3, AND2, OAI21, AOI21 or NOR2, and for those kinds up to 987
+cells near it are beyond the 20 um reach (worst 34.0 um). One spare of a
+kind per cluster cannot keep a kind in reach once a fix uses it, so a later
+derivative should carry two of each.
+
 Link-error flag
 ---------------
 
@@ -570,6 +584,10 @@ point that the others can spare is dropped. That gives 49 clusters, 686 cells
 and 72.2 um2, 0.35% of the core; the free core is within 16.0 um of a cluster.
 The floorplan check counts the clusters, checks that each holds the planned
 kinds, fixed, tied and open, and that no placed cell is beyond 20 um of one.
+On a database changed by a metal-only fix it takes the list of spares that
+the fix used (``SPARE_USED``), lets those carry signals, holds every other
+spare to the same rules, and counts the reach of each kind that a cluster no
+longer holds free from the clusters that still do.
 
 Verification
 ------------

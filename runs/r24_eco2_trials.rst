@@ -124,3 +124,105 @@ The worst slack over the design is the same before and after at every
 corner and mode (setup +42.3 ps at SS, hold -22.1 ps at FF on
 ``u_normalizer.hit[22]_reg/SI``). That hold figure is this method's and not
 the sign-off's, which gave +7.7 ps on the same database in run r22.
+
+Sign-off
+--------
+
+``make VARIANT=compact eco2-signoff SIGNOFF_ARGS=--record`` on the kept
+trial, with run r23's derivative as the frozen start. A first run failed the
+frozen check on every layer from M1 to M6, because the configuration listed
+the layers that the change may touch, while the ``layers`` key names the
+layers that the check holds unchanged. The configuration now lists V6 to
+Pad, and the second run passed and recorded its figures in
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  frozen       15 of 15 items passed, 167 s
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kingcup_clu_compact_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Release 2.0 (run r22) and 2.1 (run r24), sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - setup at SS, func
+     - +8.807 ps
+     - +8.807 ps
+   * - hold at FF, func and shift
+     - +7.725 ps
+     - +7.037 ps
+   * - hold at SS
+     - +17.9 ps
+     - +17.9 ps
+   * - cells added, removed, resized, moved
+     - (start)
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - (start)
+     - 36 (goal at most 38)
+   * - wire length
+     - 294,098 um
+     - 294,504 um
+   * - synthesized cells
+     - 49,574
+     - 49,698 (the patched RTL)
+   * - power at TT, IR drop
+     - 48.3 mW, 1.09%
+     - 48.3 mW, 1.09%
+
+The worst hold path at FF is now ``u_accumulator.cluster_27[3]_reg`` to
+``u_accum_mem0.u_ram/addr_in[3]`` (+7.0 ps), where release 2.0's was
+``u_score.g_two.product[6][5]_reg`` to ``u_score.key_operand[6]_reg_clone1``
+(+7.7 ps). None of the new path's nets was routed again, so the project's
+timing script, which follows the changed nets, did not see it; the cause of
+its change was not traced.
+
+Own checks
+----------
+
+``make VARIANT=compact eco2-checks`` ran the ten checks of the ECO
+database: memory enable on the patched RTL and bench (12 of 12 runs),
+per-stage report (0 of 14 stages over), clock report (insertion 287.2 ps,
+skew 39.8 ps at SS), Vt (SLVT 5.0%), fanout (largest 24), scan_en timing at
+SS and FF (7,748 endpoints), scan shift, four-state and the clone report
+(269 drivers, worst signed-off slack 34.5 ps) passed. The floorplan check
+failed on the reach of the spare kinds that the change used up:
+
+.. code-block:: text
+
+   pass  49 spare clusters complete, fixed, tied and open, 14 spares used
+   pass  0 of 58794 cells beyond 20 um of a spare cluster (worst 18.5 um, x plus y)
+   FAIL  987 of 58794 cells beyond 20 um of a cluster with a free NAND2x1 (worst 34.0 um; none left in cluster 33, 40)
+   FAIL  500 of 58794 cells beyond 20 um of a cluster with a free NOR2x1 (worst 27.0 um; none left in cluster 33)
+   FAIL  987 of 58794 cells beyond 20 um of a cluster with a free AND2x2 (worst 34.0 um; none left in cluster 33, 40)
+   FAIL  987 of 58794 cells beyond 20 um of a cluster with a free NAND3x1 (worst 34.0 um; none left in cluster 33, 40)
+   FAIL  500 of 58794 cells beyond 20 um of a cluster with a free AOI21x1 (worst 27.0 um; none left in cluster 33)
+   FAIL  880 of 58794 cells beyond 20 um of a cluster with a free OAI21x1 (worst 30.0 um; none left in cluster 33, 37)
+
+Cluster 33 is the only cluster within 20 um of the stage-25 registers, and
+it holds one spare of each of those kinds (two NOR2), so no tree that uses
+them there can keep them in reach. The miss stands in the pending list
+(``eco2_spare_reach``). On the derivative's own database, with no spare
+used, the check gives the same lines as before the change to the script.
+The check was seen to fail on a copy of the ECO database in which the unused
+``spare_10_NAND2x1_0`` had its input A taken off the tie net:
+
+.. code-block:: text
+
+   FAIL  49 spare clusters complete, fixed, tied and open, 14 spares used, 1 problems, first {spare_10_NAND2x1_0/A not on its tie cell}
+
+The views were written, renamed ``kingcup_clu_compact`` and read back at SS,
+TT and FF with no failure (``views rename: 18 views of kingcup_clu renamed
+kingcup_clu_compact and read back``). The abstract LEF equals release 2.0's
+byte for byte; the netlist, Liberty, SPEF, GDS and SDC differ.
+
+Not done
+--------
+
+No choice of spares that keeps every kind in reach was tried. It would take
+the single kinds from clusters 36, 37, 40 and 43, whose neighbours overlap,
+instead of cluster 33, at the cost of longer nets across the channel.

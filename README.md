@@ -41,6 +41,52 @@ floorplan and scan check, the memory-enable check and the hand-off views'
 read-back at every corner. The design carries 1,489 hold buffers in 58,946
 placed cells (run record r18).
 
+## Release 2.1 (ECO 2 on the compact derivative)
+
+Release 2.1 changes one rule of release 2.0 by metal only: a hit whose energy
+field is zero adds nothing and touches no cluster, so a masked cell's hit
+still gets its assignment word but no longer streams a cluster word with zero
+sums (*Kingcup-CLU interface*, "Accumulation"). Releases 1.1, 1.2 and 2.0
+keep the old rule. The derivative's sources and scripts are unchanged, so
+`make VARIANT=compact` still rebuilds release 2.0. The RTL, model and
+testbench changes are patches in `eco/` (`eco2_*.patch`) that make applies
+after ECO 1's to a copy under `build/eco2/src`, and `eco/eco2_edit.tcl` wires
+14 of the derivative's spare gates (clusters 33, 40 and 37) into a zero
+detector in front of `valid_26` on `build/kingcup_clu_compact/final.odb`. No
+cell is added, removed, moved or resized. The changed nets are routed over
+the kept wiring, and every net whose wiring changed is timed before and
+after at SS and FF in both modes. The ECO has its own sign-off configuration,
+`signoff/kingcup_clu_compact_eco2.toml`, with the same limits, the
+derivative's die-area goal and a frozen table that holds the ports, pins,
+pin order, outline, clock tree, placement, base layers and every layer from
+V6 up.
+
+| Target | Release 2.0, run r22 | Release 2.1, run r24 (commit 8600430) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks, frozen table passes |
+| Setup at SS, 891 ps | +8.8 ps | +8.8 ps |
+| Hold at FF | +7.7 ps | +7.0 ps |
+| Cells added, removed, moved, resized | n/a | 0, 0, 0, 0 (goals: at most 0 each) |
+| Nets routed again | n/a | 36: the 34 that the change needs and 2 neighbours the router moved (goal: at most 38) |
+| Layers changed | n/a | M1 to M6 and V1 to V5; V6 to M9 unchanged |
+| Placed cells, wire length | 59,480, 294,098 um | 59,480, 294,504 um |
+| Power on the workload at TT, IR drop | 48.3 mW, 1.09% | 48.3 mW, 1.09% |
+| Clock insertion and skew at SS | 287.2 ps, 39.8 ps | 287.2 ps, 39.8 ps |
+| Equivalence | with release 1.2's RTL, resynthesised | with the RTL patched by ECO 1 and ECO 2, resynthesised |
+| Bench, mutants | 12 runs; 29 of 30, 19 of 20 | 12 runs (`eco2/zero_energy` and `eco2/saturation` new); 29 of 30, 19 of 20 |
+| Own checks | all pass | 9 of 10 pass; the floorplan check fails on the reach of the spare kinds that the ECO used up (pending list, `eco2_spare_reach`) |
+| Views read back at SS, TT, FF | no failure | no failure; LEF equal to release 2.0's |
+
+The floorplan check counts each spare kind's reach from the clusters that
+still hold it free. ECO 2 used the only NAND2, NAND3 and AND2 of clusters 33
+and 40, the only OAI21 of clusters 33 and 37 and the only AOI21 and both NOR2
+of cluster 33, and cluster 33 is the only cluster within 20 um of the
+accumulator's stage-25 registers. So 987 of 58,794 cells are now beyond
+20 um of a cluster with a free NAND2, NAND3 or AND2 (worst 34.0 um). That
+stays open in `signoff/pending` (design review finding 43). The hold report
+and the hold step judge the flow's stage databases, which an ECO has none
+of, so they apply to the derivative alone.
+
 ## Release 2.0 (compact derivative)
 
 Release 2.0 is a second tape-out variant beside release 1.2: its function
@@ -169,37 +215,39 @@ the floorplan:
 
 Base figures are from run r18 (commit ae69e88), which run r19 repeated, unless
 the row names another run (record r09 for release 1.0). The compact
-derivative's are from run r22 (commit 08919bb), its signed-off run.
+derivative's are from run r22 (commit 08919bb), its signed-off run, and
+release 2.1's from run r24, the ECO's signed-off run on run r23's database of
+the derivative.
 
-| Target | Specification | Base, run r18 (commit ae69e88) | Compact derivative, run r22 (commit 08919bb) |
-|---|---|---|---|
-| Clock at SS, 5% OCV, 27 ps uncertainty | 891 ps, WNS >= 0 | +9.6 ps setup at SS (sign-off); r14: -19.6 ps, r09: -15.1 ps | +8.8 ps setup at SS (sign-off) |
-| Hold, 8 ps uncertainty | >= 0 | +6.6 ps at FF (sign-off); r14: -0.3 ps, r09: -8.7 ps | +7.7 ps at FF (sign-off) |
-| Shift mode at 10 ns | met | setup +5,535 ps at SS, hold as in func | setup +5,588 ps at SS, hold as in func |
-| Latency, hit to assignment word | exactly 28 cycles | 28 minimum, 28 maximum (bench workload) | 28 minimum, 28 maximum (patched bench workload) |
-| Hit interval, sustained | one hit every 4 cycles | 4.0 cycles (bench workload) | 4.0 cycles (patched bench workload) |
-| Size | about 50,000 cells | 49,650 synthesized, 58,946 placed with 1,489 hold buffers; r14: 60,947 with 1,794; r07: 66,211 with 10,025 | 49,574 synthesized, 59,480 placed with 1,609 hold buffers and 686 spare cells |
-| Starting utilization | 54% | 54.1% planned | 65% for the derivative: 65.0% planned, 65.5% at placement start |
-| Outline | 2:1 rectangle, die at most 25,962.4 um2 | die 225.72 x 115.02 um, core 221.40 x 110.70 um | die 207.36 x 105.84 um (21,947.0 um2, at most 21,947.0), core 203.04 x 101.52 um |
-| SLVT share | at most 32% of cells | 5.6% (own report) | 5.0% (own report) |
-| Sinks of score and normalizer registers | at most 24, through buffers and inverters | largest 24, none over (own report); r09: 7 over, largest 40 | largest 24, none over (own report) |
-| Per-stage balance | every stage within 180 ps of the slowest | 0 of 14 stages over (own report) | 0 of 14 stages over (own report) |
-| Clock insertion and skew at SS | 300 ps, 40 ps | 283.9 ps, 39.4 ps (own report, sign-off parasitics); r14: 314.9 and 36.2 | 287.2 ps, 39.8 ps (own report, sign-off parasitics) |
-| Clock slew, port skew | Liberty limits; within 44.55 ps of the mean | sign-off clocks check passes; worst port register 17.7 ps from the mean at SS (own report) | sign-off clocks check passes; worst port register 16.9 ps from the mean at SS (own report) |
-| Slew, capacitance | Liberty limits | sign-off electrical check passes | sign-off electrical check passes |
-| Static IR drop | 3% per rail | 1.22% VDD, 1.12% VSS at 48.3 mW (sign-off ir check) | 1.06% VDD, 1.09% VSS at 48.3 mW (sign-off ir check) |
-| DRC, LVS | clean | 0 router violations; deck DRC and LVS pass | 0 router violations; deck DRC and LVS pass |
-| RTL against the final netlist | proved | register match and equivalence pass | register match and equivalence pass, spares in place |
-| Scan shift, scan enable timing, four-state run | every chain flushes, scan_en met at SS and FF, no unknown control output | all 8 chains flush 958 bits with none wrong; scan_en met on 7,701 endpoints; four-state passes | all 8 chains flush 964 bits with none wrong; scan_en met on 7,748 endpoints; four-state passes |
-| Mutants (bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; both survivors fail `make memory-enable` | 29 of 30, 19 of 20; the same two survivors |
-| Coverage (bench) | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches |
+| Target | Specification | Base, run r18 (commit ae69e88) | Compact derivative, run r22 (commit 08919bb) | Release 2.1 (ECO 2 on the derivative), run r24 (commit 8600430) |
+|---|---|---|---|---|
+| Clock at SS, 5% OCV, 27 ps uncertainty | 891 ps, WNS >= 0 | +9.6 ps setup at SS (sign-off); r14: -19.6 ps, r09: -15.1 ps | +8.8 ps setup at SS (sign-off) | +8.8 ps setup at SS (sign-off) |
+| Hold, 8 ps uncertainty | >= 0 | +6.6 ps at FF (sign-off); r14: -0.3 ps, r09: -8.7 ps | +7.7 ps at FF (sign-off) | +7.0 ps at FF (sign-off) |
+| Shift mode at 10 ns | met | setup +5,535 ps at SS, hold as in func | setup +5,588 ps at SS, hold as in func | setup +5,591 ps at SS, hold as in func |
+| Latency, hit to assignment word | exactly 28 cycles | 28 minimum, 28 maximum (bench workload) | 28 minimum, 28 maximum (patched bench workload) | 28 minimum, 28 maximum (ECO 2 bench workload) |
+| Hit interval, sustained | one hit every 4 cycles | 4.0 cycles (bench workload) | 4.0 cycles (patched bench workload) | 4.0 cycles (ECO 2 bench workload) |
+| Size | about 50,000 cells | 49,650 synthesized, 58,946 placed with 1,489 hold buffers; r14: 60,947 with 1,794; r07: 66,211 with 10,025 | 49,574 synthesized, 59,480 placed with 1,609 hold buffers and 686 spare cells | 49,698 synthesized from the patched RTL; 59,480 placed, none added |
+| Starting utilization | 54% | 54.1% planned | 65% for the derivative: 65.0% planned, 65.5% at placement start | as the derivative |
+| Outline | 2:1 rectangle, die at most 25,962.4 um2 | die 225.72 x 115.02 um, core 221.40 x 110.70 um | die 207.36 x 105.84 um (21,947.0 um2, at most 21,947.0), core 203.04 x 101.52 um | as the derivative, die-area goal met |
+| SLVT share | at most 32% of cells | 5.6% (own report) | 5.0% (own report) | 5.0% (own report) |
+| Sinks of score and normalizer registers | at most 24, through buffers and inverters | largest 24, none over (own report); r09: 7 over, largest 40 | largest 24, none over (own report) | largest 24, none over (own report) |
+| Per-stage balance | every stage within 180 ps of the slowest | 0 of 14 stages over (own report) | 0 of 14 stages over (own report) | 0 of 14 stages over (own report) |
+| Clock insertion and skew at SS | 300 ps, 40 ps | 283.9 ps, 39.4 ps (own report, sign-off parasitics); r14: 314.9 and 36.2 | 287.2 ps, 39.8 ps (own report, sign-off parasitics) | 287.2 ps, 39.8 ps (own report, sign-off parasitics) |
+| Clock slew, port skew | Liberty limits; within 44.55 ps of the mean | sign-off clocks check passes; worst port register 17.7 ps from the mean at SS (own report) | sign-off clocks check passes; worst port register 16.9 ps from the mean at SS (own report) | sign-off clocks check passes; worst port register 16.9 ps from the mean at SS |
+| Slew, capacitance | Liberty limits | sign-off electrical check passes | sign-off electrical check passes | sign-off electrical check passes |
+| Static IR drop | 3% per rail | 1.22% VDD, 1.12% VSS at 48.3 mW (sign-off ir check) | 1.06% VDD, 1.09% VSS at 48.3 mW (sign-off ir check) | 1.09% at 48.3 mW (sign-off ir check) |
+| DRC, LVS | clean | 0 router violations; deck DRC and LVS pass | 0 router violations; deck DRC and LVS pass | 0 router violations; deck DRC and LVS pass |
+| RTL against the final netlist | proved | register match and equivalence pass | register match and equivalence pass, spares in place | register match and equivalence pass against the patched RTL |
+| Scan shift, scan enable timing, four-state run | every chain flushes, scan_en met at SS and FF, no unknown control output | all 8 chains flush 958 bits with none wrong; scan_en met on 7,701 endpoints; four-state passes | all 8 chains flush 964 bits with none wrong; scan_en met on 7,748 endpoints; four-state passes | all 8 chains flush with none wrong; scan_en met on 7,748 endpoints; four-state passes |
+| Mutants (bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; both survivors fail `make memory-enable` | 29 of 30, 19 of 20; the same two survivors | 29 of 30, 19 of 20; the same two survivors |
+| Coverage (bench) | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches | 100% lines, 100% branches |
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test and generated-file check, the sign-off command's lock, design, bench, coverage and mutants checks, the memory enable monitor, the flow through placement, the floorplan and scan check, the early sign-off run on the placed database, ECO 1's cases and bench, and the compact derivative through global placement with its floorplan check and early sign-off run; run it as the only goal |
-| `make signoff` | from a clean checkout, the base with ECO 1 and, beside them, the compact derivative: each flow to GDS, the sign-off command in full, every own check below on each final database, the hand-off views with their read-back, and the routed pictures, with a log of each chain in `build/logs/`; it fails if any step fails; run it as the only goal |
+| `make ci` | the test command: model self-test and generated-file check, the sign-off command's lock, design, bench, coverage and mutants checks, the memory enable monitor, the flow through placement, the floorplan and scan check, the early sign-off run on the placed database, ECO 1's cases and bench, the compact derivative through global placement with its floorplan check and early sign-off run, and ECO 2's cases and bench; run it as the only goal |
+| `make signoff` | from a clean checkout, the base with ECO 1 and, beside them, the compact derivative with ECO 2: each flow to GDS, each ECO on its routed database, the sign-off command in full, every own check below on each final database, the hand-off views with their read-back, and the routed pictures, with a log of each chain in `build/logs/`; it fails if any step fails; run it as the only goal |
 | `make VARIANT=compact TARGET` | any flow, check or view target below for the compact derivative, in `build/kingcup_clu_compact/`; `signoff-variant` signs off one design with its own checks and views |
 | `make congestion-map` | global-route demand against usable track length in 10 um bins, from the routing guides |
 | `make bench`, `make mutants`, `make memory-enable` | function checks alone; the last runs every bench case with a monitor on the accumulator memory pins, which the sign-off testbench may not reach |
@@ -208,6 +256,8 @@ derivative's are from run r22 (commit 08919bb), its signed-off run.
 | `make views`, `make views-check`, `make layout-picture` | abstract LEF, a timing model, the SDC of both modes, SPEF and the mean register clock arrival for SS, TT and FF (each corner in a session of its own), netlist and GDS in `build/kingcup_clu/views/`; their read-back as an integrator would; the routed picture |
 | `make eco1-src`, `make eco1-cases`, `make eco1-bench` | ECO 1's patched sources in `build/eco1/src`, its model self-test and case check, and its bench on the patched RTL |
 | `make eco1`, `make eco1-gds`, `make eco1-signoff`, `make eco1-checks`, `make eco1-views` | ECO 1 on the routed database (edit, route of the touched nets, timing, fill) into `build/eco1/`, its GDS, its sign-off, the own checks and the hand-off views on it |
+| `make VARIANT=compact eco2-src`, `eco2-cases`, `eco2-bench` | ECO 2's patched sources in `build/eco2/src` (ECO 1's patches, then ECO 2's), its model self-test and case check, and its bench on the patched RTL |
+| `make VARIANT=compact eco2`, `eco2-signoff`, `eco2-checks`, `eco2-views` | ECO 2 on the derivative's routed database (spares wired by query, route of the changed nets, change report, timing before and after, fill) into `build/eco2/`, its sign-off, the own checks and the hand-off views on it |
 | `make clone-report` | each cloned register's loads at SS with the sign-off parasitics, beside the clone stage's own figures |
 | `make synth-sizes` | cell counts at `KEY_DIMS` 2 and 4 |
 | `make tables`, `make cases` | regenerate the ROM package and the bench cases from the model |
