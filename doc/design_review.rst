@@ -325,5 +325,5 @@ top-level testbench) or the flow run that covers it.
    * - 43
      - A cluster holds one spare of most kinds, and the clusters are planned at a 17 um reach, so a used kind leaves no second cluster in reach. ECO 2 needs 14 gates next to the stage-25 registers, where only cluster 33 lies within 20 um, and after it 987 of 58,794 cells are beyond 20 um of a cluster with a free NAND2, NAND3 or AND2 (worst 34.0 um).
      - major
-     - No change to release 2.0, whose layout is frozen. The floorplan check counts each used kind's reach from the clusters that still hold it and fails, and the miss stands in the pending list. A later derivative needs two of each kind per cluster, or a choice of spares that keeps every kind in reach.
+     - No change to release 2.0, whose layout is frozen. The floorplan check counts each used kind's reach from the clusters that still hold it and fails, and the miss stands in the pending list. A choice of spares that keeps every kind in reach took spares 50 to 96 um from the logic, so it was dropped. A later derivative needs two of each kind per cluster.
      - floorplan check of the ECO 2 database, run r24

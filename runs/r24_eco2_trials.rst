@@ -220,9 +220,23 @@ TT and FF with no failure (``views rename: 18 views of kingcup_clu renamed
 kingcup_clu_compact and read back``). The abstract LEF equals release 2.0's
 byte for byte; the netlist, Liberty, SPEF, GDS and SDC differ.
 
-Not done
---------
+A choice that keeps every kind in reach
+---------------------------------------
 
-No choice of spares that keeps every kind in reach was tried. It would take
-the single kinds from clusters 36, 37, 40 and 43, whose neighbours overlap,
-instead of cluster 33, at the cost of longer nets across the channel.
+The edit was run once more with a rule that passes over every spare whose
+use would leave a cell beyond 20 um of a cluster with that kind free. Only
+clusters at the edges of the core, whose neighbours overlap, could then give
+a NAND2, NAND3, AND2, OAI21 or AOI21, and the tree went to clusters 38, 41,
+42, 43 and 46:
+
+.. code-block:: text
+
+   eco2_any_1         NAND3x1  spare_38_NAND3x1_0   at 173.37 19.04 um, 87.28 um (x plus y) from the mean of 3 joined cells at 155.47 88.42, 18 nearer passed over
+   eco2_any_5         OAI21x1  spare_38_OAI21x1_0   at 174.31 19.04 um, 95.90 um (x plus y) from the mean of 2 joined cells at 155.22 95.85, 19 nearer passed over
+   eco2_valid_nonzero AOI21x1  spare_43_AOI21x1_0   at 201.85 87.08 um, 50.60 um (x plus y) from the mean of 2 joined cells at 155.44 82.89, 9 nearer passed over
+   nets to route: 38 (24 with changed pins, 14 new)
+
+Nets of 50 to 96 um across the core for a change next to one register
+column would cost more than the reach that they save, so that rule was
+dropped and the trial was not routed. The nearest-spare choice stands, and
+the reach miss stays open.

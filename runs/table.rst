@@ -280,3 +280,13 @@ otherwise. Each run has a short record beside this table.
      - 0 router violations; deck DRC passes, all three
      - 8,547.0, 8,547.6, 8,628.9
      - 58,946, 58,952, 59,480
+   * - r24
+     - 8600430
+     - ECO 2 on run r23's derivative by metal only: 14 spares wired, 36 nets rerouted, SIGNOFF PASS recorded; the floorplan check fails on the reach of used spare kinds (release 2.1)
+     - +8.8 (sign-off)
+     - 0
+     - +7.0 at FF (sign-off)
+     - 0
+     - 0 router violations; deck DRC passes
+     - 8,628.9
+     - 59,480
