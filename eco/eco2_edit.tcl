@@ -69,8 +69,8 @@ note "valid_26: D on [$valid_d getName], driven by [$valid_driver getName] ([[$v
 
 # energy_25 bits
 # Most bits are taken at the registers' QN pins, which carry the inverted
-# bit. The QN net of bit 6 has wires on M5, above the layers that the change
-# may use, so bits 6 and 8 are taken true at the outputs of their inverters,
+# bit. The QN net of bit 6 has wires on M5, which its new branch would route
+# again, so bits 6 and 8 are taken true at the outputs of their inverters,
 # whose nets stay on M4 and below, and one NOR2 gives their zero flag.
 set true_bits {6 8}
 set bits {}

@@ -290,3 +290,13 @@ otherwise. Each run has a short record beside this table.
      - 0 router violations; deck DRC passes
      - 8,628.9
      - 59,480
+   * - r25
+     - 8600430
+     - ``make signoff``, one process, four designs: SIGNOFF PASS for the base, ECO 1, the compact derivative and ECO 2; every own check passes except ECO 2's floorplan check (spare reach, pending); make fails on it (release 2.1)
+     - +9.6 base, +9.7 ECO 1, +8.8 compact and ECO 2 (sign-off)
+     - 0
+     - +6.6 base and ECO 1, +7.7 compact, +7.0 ECO 2, at FF (sign-off)
+     - 0
+     - 0 router violations; deck DRC passes, all four
+     - 8,547.0, 8,547.6, 8,628.9, 8,628.9
+     - 58,946, 58,952, 59,480, 59,480

@@ -18,16 +18,18 @@ hits enter on the west edge and results leave on the east edge. Release 1.2,
 the same function in the 225.72 x 115.02 um outline of release 1.1, is
 pictured in `doc/images/routed.png` (run r19).
 
-**Status: signed off, release 2.0.** Run r23 is one `make signoff` in a fresh
-clone of commit 0f7edfc, in one process. It rebuilt and signed off the base
-(release 1.1's database), ECO 1 on it (release 1.2) and the compact
-derivative (release 2.0), and gave SIGNOFF PASS for all three with every own
-check passing on each database. Its figures equal runs r19 and r22 exactly,
-and the base's stage databases through the final one are byte for byte run
-r19's (run record r23). Release 1.2 came from run r19, one `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone of commit 229ac02, and the derivative
-was first signed off alone in run r22 (commit 08919bb), whose figures it
-recorded.
+**Status: release 2.1, signed off by the sign-off command with one own check
+open.** Run r25 is one `make signoff` in a fresh clone of commit 8600430, in
+one process. It rebuilt and signed off the base (release 1.1's database),
+ECO 1 on it (release 1.2), the compact derivative (release 2.0) and ECO 2 on
+the derivative's routed database (release 2.1), and gave SIGNOFF PASS for
+all four. Every own check passed on each database except one: ECO 2's
+floorplan check fails on the reach of the spare kinds that the change used
+up, which stands in `signoff/pending` (`eco2_spare_reach`), so that `make
+signoff` ends with a failure. The base's and the derivative's stage
+databases are byte for byte run r23's, and ECO 2's are run r24's, whose
+figures it recorded (run records r24 and r25). Release 2.0 came from run
+r23 (commit 0f7edfc), release 1.2 from run r19 (commit 229ac02).
 
 Run r18 is one `make signoff SIGNOFF_ARGS=--record`
 in a fresh clone of commit ae69e88, in one process, and the sign-off command
@@ -61,7 +63,14 @@ derivative's die-area goal and a frozen table that holds the ports, pins,
 pin order, outline, clock tree, placement, base layers and every layer from
 V6 up.
 
-| Target | Release 2.0, run r22 | Release 2.1, run r24 (commit 8600430) |
+Release 2.1 is the commit that records run r25 (tag `v2.1`), named in the
+status above. Its build inputs are those of commit 8600430, on which runs r24
+and r25 ran; the commits after it add the run records, the documents and a
+corrected comment in `eco/eco2_edit.tcl`. The hand-off views are those of
+`make VARIANT=compact eco2-views`, in `build/eco2/views/`, under the name
+`kingcup_clu_compact`.
+
+| Target | Release 2.0, run r22 | Release 2.1, run r24, repeated by run r25 (commit 8600430) |
 |---|---|---|
 | Sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks, frozen table passes |
 | Setup at SS, 891 ps | +8.8 ps | +8.8 ps |
@@ -285,9 +294,36 @@ at once.
 
 ## Open items
 
-Nothing is on the pending list. Every own check passes on all three
-databases in run r23. What is still weak or
-unmeasured in the compact derivative:
+One row is on the pending list: `eco2_spare_reach`, ECO 2's floorplan check
+(release 2.1). After the change, 987 of 58,794 cells are beyond 20 um of a
+cluster with a free NAND2, NAND3 or AND2 (worst 34.0 um), 880 for OAI21 and
+500 for NOR2 and AOI21. Cluster 33 is the only one in reach of the
+accumulator's stage-25 registers and holds one spare of most kinds. A choice
+that kept every kind in reach took spares 50 to 96 um away and was dropped
+(run record r24, design review finding 43). Every other own check passes on
+all four databases in run r25. What is still weak or unmeasured in release
+2.1:
+
+- The change touches eleven masks, M1 to M6 and V1 to V5. Its global routes
+  stay on M4, but the detailed router takes 10 nets to M5 and 6 to M6 beside
+  cluster 33, and every way of holding it to M4 stopped the router (run
+  record r24). V6 to M9 are unchanged.
+- It rerouted two nets that it did not need: the neighbour `net14302` and the
+  clock leaf net `clknet_leaf_33_clk_regs` (20 registers). Both were timed
+  before and after, with no loss.
+- Hold at FF fell from +7.7 to +7.0 ps on a path whose nets were not routed
+  again (`u_accumulator.cluster_27[3]_reg` to `u_accum_mem0` address); the
+  cause was not traced.
+- The project's ECO timing (OpenROAD's extraction) reads hold -22.1 ps at
+  FF on scan inputs both before and after the change, where the sign-off
+  reads +7.7 and +7.0 ps. It judges the change by the paths through the
+  changed nets and by the worst slack against the derivative's.
+- The bench has no free run place, so `eco2/zero_energy` replays
+  `short_events` before its own sections (design review finding 41), and the
+  testbench's own flag and stream-length checks still count hits with energy
+  zero (finding 42).
+
+What is still weak or unmeasured in the compact derivative:
 
 - Its clock skew at SS is 39.8 ps against the 40 ps limit, and its earliest
   register is a spare flop (`spare_21_flop`, 247.4 ps). Setup keeps 8.8 ps
@@ -295,9 +331,8 @@ unmeasured in the compact derivative:
 - Its ECO reroute took 9.2 ps of hold from one scan path in trial run r21
   (to -0.2 ps), more than the 9 ps margin that the base's runs set. Run r22
   lost 1.3 ps.
-- The spare cells have not been used by a fix yet, so no metal-only ECO has
-  been routed on the derivative. Its spare flops sit on the ungated clock, so
-  a fix of a gated register needs an enable mux from spare gates.
+- Its spare flops sit on the ungated clock, so a fix of a gated register
+  needs an enable mux from spare gates. No spare flop has been used yet.
 - The band under the first accumulator bank carries 216 nets and 112 cross
   it on M6 (base: 154 and 79), counted by `flow/bank_crossings.py` on run
   r22's routed DEF. The global route had no overflow.
