@@ -199,6 +199,17 @@ to the accumulator: a later fix there reaches up to 34 um for those kinds.
      - 48.3 mW, 1.09%
      - 48.3 mW, 1.09%
 
+.. figure:: images/eco2_change.png
+   :width: 60%
+
+   ECO 2's wiring in run r25 (``make VARIANT=compact eco2-picture``): the
+   wires and vias that differ from release 2.0, by layer (M2 blue, M3 green,
+   M4 red, M5 yellow, M6 violet), over the kept wiring in grey, between the
+   accumulator banks from x = 148 to 182 um and y = 66 to 108 um. The
+   ``energy_25`` registers stand in the column on the left, cluster 33 at
+   its middle, cluster 40 on the right and cluster 37 at the top.
+
+The figures of the table come from run r24, and run r25 repeated them.
 An integrator who has placed release 2.0 changes nothing in the floorplan,
 the pin routing, the power connection or the chip clock tree, and takes the
 new netlist, Liberty models, SPEF and GDS. The port budgets in the SDC of

@@ -184,3 +184,12 @@ eco2-views:
 	$(MAKE) --no-print-directory views-check $(ECO2_CHECK_ARGS) || { echo "eco2 hand-off views read-back failed"; status=1; }; \
 	$(MAKE) --no-print-directory layout-picture $(ECO2_CHECK_ARGS) || { echo "eco2 layout picture failed"; status=1; }; \
 	exit $$status
+
+# Picture of the change: the wires and vias that differ from the derivative,
+# over the kept wiring, in the window of the used spare clusters (um)
+ECO2_PICTURE_WINDOW ?= 148 66 182 108
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_FINAL_ODB) eco/eco2_picture.py
+	klayout -b -r eco/eco2_picture.py -rd before_def=$(ECO2_BASE_DEF) -rd after_def=$(ECO2_FINAL_DEF) \
+	  -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd png_file=$(ECO2_REPORTS)/eco2_change.png -rd window="$(ECO2_PICTURE_WINDOW)"

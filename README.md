@@ -86,6 +86,13 @@ corrected comment in `eco/eco2_edit.tcl`. The hand-off views are those of
 | Own checks | all pass | 9 of 10 pass; the floorplan check fails on the reach of the spare kinds that the ECO used up (pending list, `eco2_spare_reach`) |
 | Views read back at SS, TT, FF | no failure | no failure; LEF equal to release 2.0's |
 
+![ECO 2's changed wiring between the accumulator banks, run r25](doc/images/eco2_change.png)
+
+The picture (`make VARIANT=compact eco2-picture`, run r25) shows only the
+wires and vias that ECO 2 changed, in colour by layer, over the kept wiring
+in grey, in the 34 x 42 um window between the accumulator banks that holds
+the `energy_25` registers (left column) and the three spare clusters used.
+
 The floorplan check counts each spare kind's reach from the clusters that
 still hold it free. ECO 2 used the only NAND2, NAND3 and AND2 of clusters 33
 and 40, the only OAI21 of clusters 33 and 37 and the only AOI21 and both NOR2
@@ -266,7 +273,7 @@ the derivative.
 | `make eco1-src`, `make eco1-cases`, `make eco1-bench` | ECO 1's patched sources in `build/eco1/src`, its model self-test and case check, and its bench on the patched RTL |
 | `make eco1`, `make eco1-gds`, `make eco1-signoff`, `make eco1-checks`, `make eco1-views` | ECO 1 on the routed database (edit, route of the touched nets, timing, fill) into `build/eco1/`, its GDS, its sign-off, the own checks and the hand-off views on it |
 | `make VARIANT=compact eco2-src`, `eco2-cases`, `eco2-bench` | ECO 2's patched sources in `build/eco2/src` (ECO 1's patches, then ECO 2's), its model self-test and case check, and its bench on the patched RTL |
-| `make VARIANT=compact eco2`, `eco2-signoff`, `eco2-checks`, `eco2-views` | ECO 2 on the derivative's routed database (spares wired by query, route of the changed nets, change report, timing before and after, fill) into `build/eco2/`, its sign-off, the own checks and the hand-off views on it |
+| `make VARIANT=compact eco2`, `eco2-signoff`, `eco2-checks`, `eco2-views`, `eco2-picture` | ECO 2 on the derivative's routed database (spares wired by query, route of the changed nets, change report, timing before and after, fill) into `build/eco2/`, its sign-off, the own checks and the hand-off views on it, and the picture of its changed wiring |
 | `make clone-report` | each cloned register's loads at SS with the sign-off parasitics, beside the clone stage's own figures |
 | `make synth-sizes` | cell counts at `KEY_DIMS` 2 and 4 |
 | `make tables`, `make cases` | regenerate the ROM package and the bench cases from the model |
