@@ -63,10 +63,10 @@ derivative's die-area goal and a frozen table that holds the ports, pins,
 pin order, outline, clock tree, placement, base layers and every layer from
 V6 up.
 
-Release 2.1 is the commit that records run r25 (tag `v2.1`), named in the
-status above. Its build inputs are those of commit 8600430, on which runs r24
-and r25 ran; the commits after it add the run records, the documents and a
-corrected comment in `eco/eco2_edit.tcl`. The hand-off views are those of
+Release 2.1 is commit c23a8bd (tag `v2.1`), which records run r25. Its build
+inputs are those of commit 8600430, on which runs r24 and r25 ran; the
+commits after it add the run records, the documents, the picture of the
+change with its script, and a corrected comment in `eco/eco2_edit.tcl`. The hand-off views are those of
 `make VARIANT=compact eco2-views`, in `build/eco2/views/`, under the name
 `kingcup_clu_compact`.
 
