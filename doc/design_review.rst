@@ -305,8 +305,8 @@ top-level testbench) or the flow run that covers it.
    * - 39
      - The first routed ECO database changed wires and vias on V4 to M6 (14 nets, one of them the neighbour ``net14302``), although the change was planned on M1 to M4. The incremental global route gave guides on M5 and M6 to some changed nets, and the detailed router left the guides' layers when it was allowed up to M7.
      - major
-     - Layers above ``ECO2_TOP_LAYER`` get no global-route capacity in the edit, and the edit stops on a guide above it. The detailed route runs with M4 as its top layer, with the ports above M4 held as special nets and the other nets' guides above M4 removed for that session only.
-     - change report and frozen check of run r24
+     - Layers above ``ECO2_TOP_LAYER`` (M4) get no global-route capacity in the edit, and the edit stops on a guide above it. The detailed router still took 10 nets to M5 and 6 to M6, and every way of holding it to M4 (a lower top layer, with the ports held as special nets, with guides removed) stopped it, so the change touches M1 to M6 and V1 to V5, and the frozen table holds V6 to M9.
+     - change report and frozen check of runs r24 and r25
    * - 40
      - The specification still said that every hit over threshold adds its energy and makes a read and a write, and the memory enable monitor allowed both for every accepted hit. A copy that keeps ``valid_26 <= valid_25`` and gates only the touched flag gives the same cluster words, so it passed the bench and the monitor while making 49 more writes in the saturation case.
      - minor

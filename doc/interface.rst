@@ -406,7 +406,7 @@ Cut stream
 
 Let the next event end come in cycle t_n, and ``g = t_n - t_e`` (at least 1).
 An event with n touched clusters is streamed as follows (in release 2.1 a
-cluster that only hits with energy zero reached is not touched and does not
+cluster reached only by hits with energy zero is not touched and does not
 count in n):
 
 * n = 0: one word, empty and last, in cycle t_e + 36;
