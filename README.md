@@ -66,13 +66,13 @@ V6 up.
 Release 2.1 is commit c23a8bd (tag `v2.1`), which records run r25. Its build
 inputs are those of commit 8600430, on which runs r24 and r25 ran; the
 commits after it add the run records, the documents, the picture of the
-change with its script, and a corrected comment in `eco/eco2_edit.tcl`. The hand-off views are those of
-`make VARIANT=compact eco2-views`, in `build/eco2/views/`, under the name
+change with its script, and a corrected comment in `eco/eco2_edit.tcl`. The
+hand-off views are those of `make VARIANT=compact eco2-views`, in `build/eco2/views/`, under the name
 `kingcup_clu_compact`.
 
 | Target | Release 2.0, run r22 | Release 2.1, run r24, repeated by run r25 (commit 8600430) |
 |---|---|---|
-| Sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks, frozen table passes |
+| Sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, frozen table passes; 29 checks in r24, 30 with the record check in r25 |
 | Setup at SS, 891 ps | +8.8 ps | +8.8 ps |
 | Hold at FF | +7.7 ps | +7.0 ps |
 | Cells added, removed, moved, resized | n/a | 0, 0, 0, 0 (goals: at most 0 each) |
