@@ -99,6 +99,7 @@ ci-compact: $(GPL_ODB)
 	$(MAKE) --no-print-directory early EARLY_ODB=$(GPL_ODB)
 	$(MAKE) --no-print-directory eco2-cases
 	$(MAKE) --no-print-directory eco2-bench
+	$(MAKE) --no-print-directory eco2-timing-libs-test
 
 # Sign-off of the design that VARIANT names: the sign-off command, then the
 # project's own checks, the hand-off views, their read-back and the layout

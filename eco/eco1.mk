@@ -90,9 +90,18 @@ $(ECO1_ROUTE_ODB): $(ECO1_EDIT_ODB) eco/eco1_route.tcl $(OR_COMMON)
 	echo "eco1 route: no clean route after $(ECO1_ROUTE_TRIES) attempts"; exit 1
 
 # Timing on the new wiring at SS and FF in both modes
-$(ECO1_BUILD)/timing.done: $(ECO1_ROUTE_ODB) eco/eco1_timing.tcl $(OR_COMMON) $(FLOW_SDC_FILES) $(SHIFT_SDC)
+# The sessions read run-time Liberty copies whose clock gates pass the clock
+# while held open, as scan_en holds them in the shift mode
+# (eco/eco2_timing_libs.py).
+ECO1_TIMING_LIBS := $(ECO1_BUILD)/timing_lib
+$(ECO1_TIMING_LIBS)/.copied: $(LIB_DIR)/.copied eco/eco2_timing_libs.py
+	rm -rf $(ECO1_TIMING_LIBS)
+	$(PYTHON) eco/eco2_timing_libs.py $(LIB_DIR) $(ECO1_TIMING_LIBS)
+	touch $@
+
+$(ECO1_BUILD)/timing.done: $(ECO1_ROUTE_ODB) eco/eco1_timing.tcl $(OR_COMMON) $(FLOW_SDC_FILES) $(SHIFT_SDC) $(ECO1_TIMING_LIBS)/.copied
 	for run in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do \
-	  $(ECO1_ENV) ECO1_TIMING_ODB=$(ECO1_ROUTE_ODB) ECO1_TIMING_MODE=$${run%%:*} ECO1_TIMING_SDC=$${run#*:} \
+	  $(ECO1_ENV) LIB_DIR=$(ECO1_TIMING_LIBS) ECO1_TIMING_ODB=$(ECO1_ROUTE_ODB) ECO1_TIMING_MODE=$${run%%:*} ECO1_TIMING_SDC=$${run#*:} \
 	    $(OPENROAD) -no_init -no_splash -exit eco/eco1_timing.tcl > $(ECO1_LOGS)/eco1_timing_$${run%%:*}.log 2>&1 || \
 	    { grep -E "^eco1|Error" $(ECO1_LOGS)/eco1_timing_$${run%%:*}.log; exit 1; }; \
 	  grep "^eco1" $(ECO1_LOGS)/eco1_timing_$${run%%:*}.log; \

@@ -1,4 +1,6 @@
 # ECO 1: timing of the routed ECO database on extracted parasitics
+# The libraries come from LIB_DIR, which the make rule points at run-time
+# copies whose clock gates pass the clock while held open (shift mode).
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 # Fast corner
@@ -45,8 +47,8 @@ foreach {label scene delay} {"setup at SS" ss max "hold at FF" ff min "hold at S
     set worst [expr {[sta::worst_slack_scene [sta::find_scene $scene] $delay] * 1e12}]
     set path [lindex [find_timing_paths -through $new_pins -path_delay $delay -scenes $scene -sort_by_slack] 0]
     set through none
-    if {[llength $path]} { set through [format %.1f [get_property $path slack]] }
-    set line [format "%-6s %-12s worst %8.1f ps, worst through the ECO gates %8s ps" $mode $label $worst $through]
+    if {[llength $path]} { set through [format %.3f [get_property $path slack]] }
+    set line [format "%-6s %-12s worst %9.3f ps, worst through the ECO gates %9s ps" $mode $label $worst $through]
     puts "eco1 timing: $line"
     puts $report $line
     if {$worst < 0 || ($through ne "none" && $through < 0)} { incr failed }

@@ -109,15 +109,25 @@ $(ECO2_TOUCHED): $(ECO2_ROUTE_ODB) $(ECO2_BASE_DEF) eco/eco2_changes.py
 # Timing before and after the change, at SS and FF in both modes
 # Each corner and mode is a session of its own; the four of a database run
 # side by side.
+# The sessions read run-time Liberty copies whose clock gates pass the clock
+# while held open, as scan_en holds them in the shift mode
+# (eco/eco2_timing_libs.py).
 ECO2_TIMING_THREADS ?= 2
-$(ECO2_BUILD)/timing.done: $(ECO2_TOUCHED) $(ECO2_BASE_ODB) eco/eco2_timing.tcl $(OR_COMMON) $(FLOW_SDC_FILES) $(SHIFT_SDC)
+ECO2_TIMING_LIBS := $(ECO2_BUILD)/timing_lib
+$(ECO2_TIMING_LIBS)/.copied: $(LIB_DIR)/.copied eco/eco2_timing_libs.py
+	rm -rf $(ECO2_TIMING_LIBS)
+	$(PYTHON) eco/eco2_timing_libs.py $(LIB_DIR) $(ECO2_TIMING_LIBS)
+	touch $@
+
+$(ECO2_BUILD)/timing.done: $(ECO2_TOUCHED) $(ECO2_BASE_ODB) eco/eco2_timing.tcl $(OR_COMMON) $(FLOW_SDC_FILES) $(SHIFT_SDC) \
+                           $(ECO2_TIMING_LIBS)/.copied
 	status=0; \
 	for label in before:$(ECO2_BASE_ODB) after:$(ECO2_ROUTE_ODB); do \
 	  pids=; \
 	  for run in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do \
 	    for corner in SS FF; do \
 	      log=$(ECO2_LOGS)/eco2_timing_$${label%%:*}_$${run%%:*}_$$corner.log; \
-	      $(ECO2_ENV) THREADS=$(ECO2_TIMING_THREADS) ECO2_TIMING_ODB=$${label#*:} ECO2_TIMING_LABEL=$${label%%:*} \
+	      $(ECO2_ENV) LIB_DIR=$(ECO2_TIMING_LIBS) THREADS=$(ECO2_TIMING_THREADS) ECO2_TIMING_ODB=$${label#*:} ECO2_TIMING_LABEL=$${label%%:*} \
 	        ECO2_TIMING_MODE=$${run%%:*} ECO2_TIMING_SDC=$${run#*:} ECO2_TIMING_CORNER=$$corner ECO2_TOUCHED_NETS=$(ECO2_TOUCHED) \
 	        $(OPENROAD) -no_init -no_splash -exit eco/eco2_timing.tcl > $$log 2>&1 & pids="$$pids $$!"; \
 	    done; \
@@ -193,3 +203,23 @@ eco2-picture: $(ECO2_FINAL_ODB) eco/eco2_picture.py
 	klayout -b -r eco/eco2_picture.py -rd before_def=$(ECO2_BASE_DEF) -rd after_def=$(ECO2_FINAL_DEF) \
 	  -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
 	  -rd png_file=$(ECO2_REPORTS)/eco2_change.png -rd window="$(ECO2_PICTURE_WINDOW)"
+
+# Check of the run-time Liberty copies: every clock gate of the kit loses the
+# condition of its open arc and nothing else, and a folder whose clock gates
+# hold no such condition any more is refused.
+.PHONY: eco2-timing-libs-test
+eco2-timing-libs-test: $(LIB_DIR)/.copied eco/eco2_timing_libs.py
+	rm -rf $(ECO2_BUILD)/timing_lib_test
+	$(PYTHON) eco/eco2_timing_libs.py $(LIB_DIR) $(ECO2_BUILD)/timing_lib_test/first
+	for lib in $(LIB_DIR)/*SEQ*.lib; do \
+	  copy=$(ECO2_BUILD)/timing_lib_test/first/$$(basename $$lib); \
+	  gates=$$(grep -c 'clock_gating_integrated_cell' $$lib); \
+	  lost=$$(diff $$lib $$copy | grep -c '^<'); \
+	  added=$$(diff $$lib $$copy | grep -c '^>'); \
+	  whens=$$(diff $$lib $$copy | grep '^<' | grep -c 'when : "(ENA) + (!ENA \* SE)";'); \
+	  echo "timing libs test: $$(basename $$lib): $$gates clock gates, $$lost lines dropped, $$whens of them open-arc conditions, $$added added"; \
+	  if [ $$gates -eq 0 ] || [ $$lost -ne $$gates ] || [ $$whens -ne $$gates ] || [ $$added -ne 0 ]; then exit 1; fi; \
+	done
+	if $(PYTHON) eco/eco2_timing_libs.py $(ECO2_BUILD)/timing_lib_test/first $(ECO2_BUILD)/timing_lib_test/second; then \
+	  echo "timing libs test: copies without conditioned clock-gate arcs were accepted"; exit 1; \
+	else echo "timing libs test: copies without conditioned clock-gate arcs refused, as they must be"; fi

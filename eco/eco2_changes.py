@@ -48,6 +48,16 @@ def routes(section):
     return nets
 
 
+def connections(section):
+    """Each net's pins, as the set of (instance, pin) pairs ahead of its wiring."""
+    nets = {}
+    for statement in statements(section):
+        name = statement.split(" ", 1)[0]
+        head = statement.split(" + ", 1)[0]
+        nets[name] = set(re.findall(r"\( (\S+) (\S+) \)", head))
+    return nets
+
+
 def components(section):
     return {statement.split(" ", 1)[0]: statement for statement in statements(section)}
 
@@ -75,6 +85,8 @@ def main():
     # Wiring
     layers = {}
     touched = []
+    pins_before = connections(before["NETS"])
+    pins_after = connections(after["NETS"])
     for kind in ("NETS", "SPECIALNETS"):
         nets_before = routes(before[kind])
         nets_after = routes(after[kind])
@@ -89,7 +101,10 @@ def main():
             for layer in net_layers:
                 layers[layer] = layers.get(layer, 0) + 1
             state = "new" if name not in nets_before else "removed" if name not in nets_after else "changed"
-            touched.append((kind, name, state, len(old - new), len(new - old), sorted(net_layers)))
+            # A net of the change is new or has other pins; a neighbour keeps
+            # its pins and only its wiring moved.
+            role = "change" if kind == "NETS" and pins_before.get(name) != pins_after.get(name) else "neighbour"
+            touched.append((kind, name, state, len(old - new), len(new - old), sorted(net_layers), role))
 
     def layer_key(layer):
         return (int(layer[1:]), layer[0] == "V")
@@ -97,15 +112,19 @@ def main():
     lines.append(f"nets whose wiring differs: {len(touched)}")
     lines.append("layers with differing wires or vias (nets): " +
                  ", ".join(f"{layer} ({layers[layer]})" for layer in sorted(layers, key=layer_key)))
-    for kind, name, state, removed, added, net_layers in touched:
-        lines.append(f"  {kind:11s} {name:40s} {state:7s} {removed:3d} segments removed {added:3d} added  "
+    roles = {role: sum(1 for entry in touched if entry[-1] == role) for role in ("change", "neighbour")}
+    lines.append(f"nets of the change (new or with other pins): {roles['change']}, "
+                 f"neighbours (pins kept, wiring moved): {roles['neighbour']}")
+    for kind, name, state, removed, added, net_layers, role in touched:
+        lines.append(f"  {kind:11s} {name:40s} {state:7s} {role:9s} {removed:3d} segments removed {added:3d} added  "
                      f"{' '.join(sorted(net_layers, key=layer_key))}")
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
     with open(args.nets, "w") as listing:
-        for kind, name, *_ in touched:
+        listing.write("# net, then 'change' (new or with other pins) or 'neighbour' (wiring only)\n")
+        for kind, name, *_, role in touched:
             if kind == "NETS":
-                listing.write(name + "\n")
+                listing.write(f"{name} {role}\n")
     print("\n".join(lines[:3]))
     return 0
 
