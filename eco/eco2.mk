@@ -223,3 +223,51 @@ eco2-timing-libs-test: $(LIB_DIR)/.copied eco/eco2_timing_libs.py
 	if $(PYTHON) eco/eco2_timing_libs.py $(ECO2_BUILD)/timing_lib_test/first $(ECO2_BUILD)/timing_lib_test/second; then \
 	  echo "timing libs test: copies without conditioned clock-gate arcs were accepted"; exit 1; \
 	else echo "timing libs test: copies without conditioned clock-gate arcs refused, as they must be"; fi
+
+# Faulty inputs for the timing stage, which must fail on each
+# 1. A copy of the routed ECO database whose three detector gates in series
+#    on the path from energy_25[6] to valid_26 (the AOI21 at the register's
+#    D pin, then the AND2 and the NOR2 before it) are wired from far free
+#    spares, each the farthest of its kind from where the one before went
+#    (eco2_fault.tcl), routed by the ECO's route stage: the pass rule must
+#    fail at SS.
+# 2. The routed ECO database with the SPEF of the stage's func SS session
+#    less the parasitics of the first gate's output net: the annotation check
+#    must fail.
+ECO2_FAULT := $(ECO2_BUILD)/fault
+ECO2_FAULT_NETS ?= eco2_valid_nonzero eco2_zero_high eco2_none_3
+ECO2_FAULT_ENV = BUILD_DIR=$(ECO2_FAULT) REPORT_DIR=$(ECO2_FAULT)/reports LIB_DIR=$(ECO2_TIMING_LIBS)
+.PHONY: eco2-timing-faults
+eco2-timing-faults: $(ECO2_BUILD)/timing.done eco/eco2_fault.tcl eco/eco2_spef_drop.py eco/eco2_route.tcl
+	rm -rf $(ECO2_FAULT)
+	mkdir -p $(ECO2_FAULT)/reports $(ECO2_FAULT)/logs
+	cp $(ECO2_REPORTS)/eco2_timing_before_*.rpt $(ECO2_FAULT)/reports/
+	$(ECO2_FAULT_ENV) ECO2_ROUTE_ODB=$(ECO2_ROUTE_ODB) ECO2_SPARES_USED=$(ECO2_REPORTS)/eco2_spares_used.txt ECO2_FAULT_NETS="$(ECO2_FAULT_NETS)" \
+	  ECO2_FAULT_EDIT_ODB=$(ECO2_FAULT)/fault_edit.odb \
+	  $(OPENROAD) -no_init -no_splash -exit eco/eco2_fault.tcl > $(ECO2_FAULT)/logs/fault_edit.log 2>&1 || \
+	  { tail -20 $(ECO2_FAULT)/logs/fault_edit.log; exit 1; }
+	grep "^eco2 fault" $(ECO2_FAULT)/logs/fault_edit.log
+	$(ECO2_FAULT_ENV) ECO2_ROUTE_IN_ODB=$(ECO2_FAULT)/fault_edit.odb ECO2_ROUTE_RETRY_ODB=$(ECO2_FAULT)/fault_retry.odb \
+	  ECO2_ROUTE_ODB=$(ECO2_FAULT)/fault_routed.odb ECO2_ROUTE_DEF=$(ECO2_FAULT)/fault_routed.def \
+	  $(OPENROAD) -no_init -no_splash -exit eco/eco2_route.tcl > $(ECO2_FAULT)/logs/fault_route.log 2>&1 || \
+	  { tail -20 $(ECO2_FAULT)/logs/fault_route.log; exit 1; }
+	grep -E '^eco2 route' $(ECO2_FAULT)/logs/fault_route.log
+	$(PYTHON) eco/eco2_changes.py $(ECO2_BASE_DEF) $(ECO2_FAULT)/fault_routed.def \
+	  --nets $(ECO2_FAULT)/reports/touched_nets.txt --report $(ECO2_FAULT)/reports/changes.rpt
+	status=0; \
+	$(ECO2_FAULT_ENV) THREADS=$(ECO2_TIMING_THREADS) ECO2_TIMING_ODB=$(ECO2_FAULT)/fault_routed.odb ECO2_TIMING_LABEL=after \
+	  ECO2_TIMING_MODE=func ECO2_TIMING_SDC=$(FUNC_SDC) ECO2_TIMING_CORNER=SS ECO2_TOUCHED_NETS=$(ECO2_FAULT)/reports/touched_nets.txt \
+	  $(OPENROAD) -no_init -no_splash -exit eco/eco2_timing.tcl > $(ECO2_FAULT)/logs/fault_timing.log 2>&1 && status=1; \
+	grep -h -E "^eco2 timing|Error" $(ECO2_FAULT)/logs/fault_timing.log; \
+	grep -q "eco2 timing: func at SS violated" $(ECO2_FAULT)/logs/fault_timing.log || status=1; \
+	$(PYTHON) eco/eco2_spef_drop.py $(ECO2_BUILD)/eco2_timing_after_func_SS.spef $(firstword $(ECO2_FAULT_NETS)) \
+	  $(ECO2_FAULT)/dropped.spef || status=1; \
+	$(ECO2_FAULT_ENV) THREADS=$(ECO2_TIMING_THREADS) ECO2_TIMING_ODB=$(ECO2_ROUTE_ODB) ECO2_TIMING_LABEL=after \
+	  ECO2_TIMING_MODE=func ECO2_TIMING_SDC=$(FUNC_SDC) ECO2_TIMING_CORNER=SS ECO2_TOUCHED_NETS=$(ECO2_TOUCHED) \
+	  ECO2_TIMING_SPEF=$(ECO2_FAULT)/dropped.spef \
+	  $(OPENROAD) -no_init -no_splash -exit eco/eco2_timing.tcl > $(ECO2_FAULT)/logs/fault_spef.log 2>&1 && status=1; \
+	grep -h -E "^eco2 timing|Error" $(ECO2_FAULT)/logs/fault_spef.log; \
+	grep -q "drivers with loads and" $(ECO2_FAULT)/logs/fault_spef.log || status=1; \
+	if [ $$status -eq 0 ]; then echo "eco2 timing faults: the stage failed on both faulty inputs, as it must"; \
+	else echo "eco2 timing faults: the stage did not fail as it must"; fi; \
+	exit $$status
