@@ -53,9 +53,9 @@ trial t5_ff      FF func  "FF"    1 $signoff/kingcup_clu_compact/parasitics/FF.s
 wait
 # Shift mode: SPEF read back, kit libraries, then clock-gate copies, then
 # without the extra checks
-trial t6_ss      SS shift "SS"    0 own 1 0 1 1 $derivative &
+trial t6_ss      SS shift "SS"    0 own 1 0 1 1 $derivative TO='u_score.g_lane[0].lane_data[28]_reg/SI' &
 trial t6_ff      FF shift "FF"    0 own 1 0 1 1 $derivative &
-trial t7_ss      SS shift "SS"    1 own 1 0 1 1 $derivative &
+trial t7_ss      SS shift "SS"    1 own 1 0 1 1 $derivative TO='u_score.g_lane[0].lane_data[28]_reg/SI' &
 trial t7_ff      FF shift "FF"    1 own 1 0 1 1 $derivative &
 wait
 trial t8_ss      SS shift "SS"    1 own 1 0 1 0 $derivative &

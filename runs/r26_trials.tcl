@@ -20,6 +20,7 @@
 #   REPO          checkout whose constraints are read
 #   TO, DCALC     optional: a hold endpoint to report, and drivers whose
 #                 delay calculation to report
+# The result line also counts the endpoints that have a hold path.
 # correlation experiment: one factor at a time
 set P /opt/orfs/flow/platforms/asap7
 set corner $::env(C)
@@ -71,12 +72,14 @@ if {$::env(EXTRA)} {
   set sta_gated_clock_checks_enabled 1
 }
 report_parasitic_annotation > $::env(OUT)_annot.rpt
-puts "RESULT $::env(TAG) setup [format %.3f [expr {[sta::worst_slack_cmd max]*1e12}]] hold [format %.3f [expr {[sta::worst_slack_cmd min]*1e12}]]"
+set endpoints [llength [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1]]
+puts "RESULT $::env(TAG) setup [format %.3f [expr {[sta::worst_slack_cmd max]*1e12}]] hold [format %.3f [expr {[sta::worst_slack_cmd min]*1e12}]] hold_endpoints $endpoints"
 report_checks -path_delay max -format full_clock_expanded -digits 4 -fields {slew cap} > $::env(OUT)_setup.rpt
 report_checks -path_delay min -format full_clock_expanded -digits 4 -fields {slew cap} > $::env(OUT)_hold.rpt
 report_checks -path_delay min -to [get_pins {u_normalizer.hit[22]_reg/SI}] -format full_clock_expanded -digits 4 -fields {slew cap} > $::env(OUT)_si.rpt
 report_checks -path_delay max -to [get_pins {u_config.threshold[6][2]_reg/D}] -format full_clock_expanded -digits 4 -fields {slew cap} > $::env(OUT)_thr.rpt
 if {[info exists ::env(TO)]} {
+  # A register left unclocked has no path: the report then says so
   report_checks -path_delay min -to [get_pins $::env(TO)] -format full_clock_expanded -digits 5 -fields {slew cap input_pin net} > $::env(OUT)_to.rpt
 }
 if {[info exists ::env(DCALC)]} {
