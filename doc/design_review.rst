@@ -14,7 +14,9 @@ requirements. Findings 38 to 43 came from an independent reading of ECO 2's
 rule (release 2.1) against the interface, the patched RTL and the
 derivative's routed database, with simulations of the patched RTL and of
 mutant copies, from the writing of its bench cases and from its first
-routed database. Every finding below was worked through a
+routed database. Finding 44 came from comparing ECO 2's own timing stage
+with the sign-off's timing on the derivative's unchanged database, term by
+term, after release 2.1. Every finding below was worked through a
 concrete case. The plan, and from it the specification, was changed for each
 accepted finding. The last column names the bench run (a ``+test=`` run of the
 top-level testbench) or the flow run that covers it.
@@ -327,3 +329,8 @@ top-level testbench) or the flow run that covers it.
      - major
      - No change to release 2.0, whose layout is frozen. The floorplan check counts each used kind's reach from the clusters that still hold it and fails, and the miss stands in the pending list. A choice of spares that keeps every kind in reach took spares 50 to 96 um from the logic, so it was dropped. A later derivative needs two of each kind per cluster.
      - floorplan check of the ECO 2 database, run r24
+   * - 44
+     - ECO 2's timing stage, which judges the change by its paths before and after, read the derivative's unchanged database at +42.3 ps of setup at SS and -22.1 ps of hold at FF (``u_normalizer.hit[22]_reg/SI``), where the sign-off reads +8.807 and +7.725 ps. The stage extracted the parasitics in its session and never read them: every driver saw only its pins' capacitance (60,326 of 60,326 drivers unannotated). In the shift mode it also read the kit's clock gates, whose conditioned clock arc passes no edge while scan_en holds the gate open, so 12,423 of 16,004 hold endpoints went untimed; ECO 1's stage shared that second fault. Its before-and-after table of run r24, its figure of +8.3 ps of hold through the change and its pass rule rested on those readings.
+     - major
+     - The stage writes its extraction as SPEF, reads it back and fails on any driven net without parasitics. Both ECO stages read run-time Liberty copies (``eco/eco2_timing_libs.py``) in which only the open clock gate's arc loses its condition. The stage's figures now equal the sign-off's on the derivative and on ECO 2 in both modes at SS and FF; ECO 1's stage is 0.514 ps off in the shift mode at SS, since its session holds both corners and the constraints' port budgets take the mean clock arrival over both. The pass rule was seen failing on a copy of the ECO database with two detector gates wired from far spares, and the annotation check on a SPEF without one net.
+     - run r26 (trials, the stage before and after on run r25's databases, the faulty inputs) and run r27 (``make signoff`` with the corrected stages)

@@ -210,6 +210,13 @@ to the accumulator: a later fix there reaches up to 34 um for those kinds.
    its middle, cluster 40 on the right and cluster 37 at the top.
 
 The figures of the table come from run r24, and run r25 repeated them.
+The hold at FF falls on the path from ``u_accumulator.cluster_27[3]_reg``
+to the address of ``u_accum_mem0``, which the change did not route again: a
+new net of the detector runs beside the SRAM's clock pin, and the clock
+buffer in front of it (``clkbuf_sram_0``) is timed 0.63 ps slower, since
+its load's model crossed a threshold of the delay calculator (run record
+r26). ECO 2's own timing stage gives the same figures as the sign-off on
+both databases, in both modes at SS and FF (run r26).
 An integrator who has placed release 2.0 changes nothing in the floorplan,
 the pin routing, the power connection or the chip clock tree, and takes the
 new netlist, Liberty models, SPEF and GDS. The port budgets in the SDC of

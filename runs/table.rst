@@ -300,3 +300,13 @@ otherwise. Each run has a short record beside this table.
      - 0 router violations; deck DRC passes, all four
      - 8,547.0, 8,547.6, 8,628.9, 8,628.9
      - 58,946, 58,952, 59,480, 59,480
+   * - r26
+     - 8907a99
+     - ECO timing against sign-off on run r25's databases: trials, ECO 2's corrected stage before and after, ECO 1's stage, the stage's faulty inputs (two faulty copies of the ECO database); no release database built
+     - +8.807 derivative and ECO 2 (ECO 2's stage, equal to sign-off)
+     - 0
+     - +7.725 derivative, +7.037 ECO 2, at FF (ECO 2's stage, equal to sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - n/a

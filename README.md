@@ -93,6 +93,25 @@ wires and vias that ECO 2 changed, in colour by layer, over the kept wiring
 in grey, in the 34 x 42 um window between the accumulator banks that holds
 the `energy_25` registers (left column) and the three spare clusters used.
 
+ECO 2's own timing stage (`eco/eco2_timing.tcl`) times the derivative and
+the routed ECO database at SS and FF in both modes, one corner and mode a
+session, on its own extraction read back as SPEF and on Liberty copies whose
+clock gates pass the clock while scan_en holds them open. Run r26 (commit
+0d7667e) ran it on run r25's databases, and every worst figure equals the
+sign-off's. Its pass rule fails on a negative slack through a changed net or
+on a negative worst slack below the derivative's, and was seen failing on a
+copy with three detector gates wired from far spares (run record r26).
+
+| Worst slack, ps (ECO 2's stage, run r26) | Derivative | ECO 2 |
+|---|---|---|
+| func setup at SS: design, through the change, clock leaf neighbour | 8.807, 602.199, 14.339 | 8.807, 506.598, 13.352 |
+| func hold at FF: design, through the change, through the new gates | 7.725, 9.845, n/a | 7.037, 14.988, 16.598 |
+| shift setup at SS, shift hold at FF: design | 5587.896, 7.725 | 5590.593, 7.037 |
+
+These replace the figures of run r24, which the stage then read without
+parasitics (+42.3 ps of setup at SS and -22.1 ps of hold at FF on the
+derivative; design review finding 44).
+
 The floorplan check counts each spare kind's reach from the clusters that
 still hold it free. ECO 2 used the only NAND2, NAND3 and AND2 of clusters 33
 and 40, the only OAI21 of clusters 33 and 37 and the only AOI21 and both NOR2
@@ -317,14 +336,35 @@ all four databases in run r25. What is still weak or unmeasured in release
   record r24). V6 to M9 are unchanged.
 - It rerouted two nets that it did not need: the neighbour `net14302` and the
   clock leaf net `clknet_leaf_33_clk_regs` (20 registers). Both were timed
-  before and after, with no loss.
-- Hold at FF fell from +7.7 to +7.0 ps on a path whose nets were not routed
-  again (`u_accumulator.cluster_27[3]_reg` to `u_accum_mem0` address); the
-  cause was not traced.
-- The project's ECO timing (OpenROAD's extraction) reads hold -22.1 ps at
-  FF on scan inputs both before and after the change, where the sign-off
-  reads +7.7 and +7.0 ps. It judges the change by the paths through the
-  changed nets and by the worst slack against the derivative's.
+  before and after (run r26): the clock leaf's registers lost 1.0 ps of
+  setup at SS (+14.339 to +13.352 ps) and 0.025 ps of hold at FF.
+- Hold at FF fell from +7.725 to +7.037 ps (sign-off, func and shift) on the
+  path from `u_accumulator.cluster_27[3]_reg` to the address of
+  `u_accum_mem0`, whose nets were not routed again. The new detector net
+  `eco2_any_4` runs beside the SRAM's clock pin, and the changed
+  capacitance moved the pi model of `clknet_sram_0` across a threshold of
+  OpenSTA's delay calculator (C2/C1 from 1.03e-3 to 0.96e-3, against
+  1e-3): `clkbuf_sram_0` is then timed with its whole 25.2 fF load instead
+  of an effective 19.8 fF, +0.63 ps, and the SRAM's clock arrives 0.81 ps
+  later (run record r26). The sign-off uses the same calculator.
+- Until run r26 ECO 2's timing stage timed without parasitics: it read
+  +42.3 ps of setup at SS and -22.1 ps of hold at FF on the derivative,
+  where the sign-off reads +8.807 and +7.725 ps, and run r24's
+  before-and-after table rested on that (design review finding 44). Its
+  figures now equal the sign-off's, and run r26 replaced the table.
+- ECO 1's timing stage holds both corners in one session, and in the shift
+  mode at SS its setup is 0.514 ps below the sign-off's, because the port
+  budgets then take the mean clock arrival over both corners (run record
+  r26). Every other figure of both stages equals the sign-off's.
+- A timing stage passes a change whose timing is met, wherever its gates
+  are: the detector's last gate wired from a spare 237 um away cost 503 ps
+  of setup at SS and still passed (+3.216 ps), as did two gates moved (run
+  record r26). The floorplan check's spare reach is what judges the choice.
+- The shift-mode views of `make views` and their read-back by `make
+  views-check` read the kit's clock gates, which with scan_en held at 1
+  leave the registers behind an open gate untimed (12,423 of 16,004 hold
+  endpoints in run r26's trial t6). Those views were not rechecked.
+  (`make scan-en-timing` holds no case on scan_en.)
 - The bench has no free run place, so `eco2/zero_energy` replays
   `short_events` before its own sections (design review finding 41), and the
   testbench's own flag and stream-length checks still count hits with energy
