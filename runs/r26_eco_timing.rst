@@ -132,6 +132,43 @@ and t4's equals the sign-off's ``SS.spef`` and ``FF.spef`` but for the date
 line (the script compares them). Every func-mode trial finds a hold path to
 16,004 endpoints; t6 finds one to 3,581, t7 and t8 to 16,004.
 
+The two paths that the comparison started from, term by term, in t0 (the
+stage of run r25) and t2 (parasitics read back, every figure the
+sign-off's), from the trials' path reports:
+
+.. list-table:: Two paths of the derivative, t0 against t2 (ps)
+   :header-rows: 1
+
+   * - Term
+     - Sign-off's worst setup path at SS, ``u_link_rx.rx_type[0]_reg`` to ``u_config.threshold[6][2]_reg/D``: t0 / t2
+     - Hold path at FF, ``spare_27_flop`` to ``u_normalizer.hit[22]_reg/SI``: t0 / t2
+   * - launch clock arrival at the register
+     - 201.672 / 285.224
+     - 99.696 / 160.313
+   * - data path
+     - 459.064 / 786.029
+     - 25.577 / 50.176
+   * - capture clock arrival (after the edge)
+     - 165.038 / 239.213
+     - 142.502 / 185.442
+   * - common-path pessimism removed
+     - 0 / 0
+     - 7.757 / 9.575
+   * - uncertainty
+     - 27 / 27
+     - 8 / 8
+   * - library setup or hold time
+     - 23.326 / 23.153
+     - 4.589 / 4.388
+   * - slack
+     - +344.976 / +8.807
+     - -22.062 / +22.235
+
+Libraries, derates, uncertainty, case analysis and clock propagation are
+the same in both; only the delays that the wires set differ. The stage's
+worst setup path of run r25 (+42.253 ps) was another path, which its
+missing wires made the worst.
+
 Two causes, and nothing else, made the difference:
 
 - **Parasitics not read.** ``extract_parasitics`` leaves the extracted

@@ -97,7 +97,7 @@ ECO 2's own timing stage (`eco/eco2_timing.tcl`) times the derivative and
 the routed ECO database at SS and FF in both modes, one corner and mode a
 session, on its own extraction read back as SPEF and on Liberty copies whose
 clock gates pass the clock while scan_en holds them open. Run r26 (commit
-0d7667e) ran it on run r25's databases, and every worst figure equals the
+8907a99) ran it on run r25's databases, and every worst figure equals the
 sign-off's. Its pass rule fails on a negative slack through a changed net or
 on a negative worst slack below the derivative's, and was seen failing on a
 copy with three detector gates wired from far spares (run record r26).
