@@ -82,6 +82,13 @@ M9 as they were. The frozen table holds those upper layers.
 Timing
 ------
 
+**Superseded.** The figures of this section were read without parasitics:
+the stage extracted them and never read them, and in the shift mode it left
+the registers behind clock gates untimed (design review finding 44). Run
+record r26 gives the corrected stage's figures on the same databases, which
+equal the sign-off's, and replaces the table and the conclusions below. They
+stay here as the stage printed them.
+
 ``eco/eco2_timing.tcl`` times the derivative and the ECO database with the
 same method, one corner and mode a session, on OpenROAD's extraction: the
 worst slack over the design and the worst path through each of the 36

@@ -45,15 +45,25 @@ Results
 Every stage database of the base and of the derivative, from the
 synthesised netlist through ``final.odb``, ``final.def`` and ``final.v``, is
 byte for byte run r23's. ECO 2's edit, routed and final databases are byte
-for byte run r24's, so its change report, its timing before and after and
-its spare choice are those of the r24 record:
+for byte run r24's, so its change report and its spare choice are those of
+the r24 record. Its timing stage then timed without parasitics (design
+review finding 44) and printed, as in run r24, a worst func setup of
++42.3 ps at SS and a worst func hold of -22.1 ps at FF before and after.
+Those figures are replaced by run r26's, which ran the corrected stage on
+this run's databases; every worst figure below equals the sign-off's:
 
 .. code-block:: text
 
    eco2 route: 0 violations
-   eco2 timing: after func setup at SS: worst 42.3 ps, worst through 36 touched nets 110.1 ps
-   eco2 timing: after func hold at FF: worst -22.1 ps, worst through 36 touched nets 5.1 ps
-   eco2 timing: before func hold at FF: worst -22.1 ps, worst through 22 touched nets 2.3 ps
+   eco2 timing: before func setup at SS: worst 8.807 ps, worst through 22 touched nets 14.339 ps (20 of the change 602.199 ps, 2 neighbours 14.339 ps)
+   eco2 timing: after func setup at SS: worst 8.807 ps, worst through 36 touched nets 13.352 ps (34 of the change 506.598 ps, 2 neighbours 13.352 ps)
+   eco2 timing: before func hold at FF: worst 7.725 ps, worst through 22 touched nets 9.845 ps (20 of the change 9.845 ps, 2 neighbours 17.781 ps)
+   eco2 timing: after func hold at FF: worst 7.037 ps, worst through 36 touched nets 14.988 ps (34 of the change 14.988 ps, 2 neighbours 17.756 ps)
+   eco2 timing: before shift setup at SS: worst 5587.896 ps, worst through 22 touched nets 9123.340 ps (20 of the change 9711.199 ps, 2 neighbours 9123.340 ps)
+   eco2 timing: after shift setup at SS: worst 5590.593 ps, worst through 36 touched nets 9122.353 ps (34 of the change 9615.599 ps, 2 neighbours 9122.353 ps)
+
+The first line is this run's; the others are run r26's (its record has all
+sixteen and the table by net group). Run r27 printed the same sixteen.
 
 The floorplan check of the ECO 2 database failed with the six lines of the
 r24 record, so ``make signoff`` failed after 2 h 1 min (exit status 2, the

@@ -25,7 +25,8 @@ changed (``eco/eco2_timing.tcl``, ``eco/eco1_timing.tcl``,
 ``eco/eco2_changes.py``, the new ``eco/eco2_timing_libs.py`` and the make
 rules in ``eco/eco1.mk`` and ``eco/eco2.mk``), and they are build inputs of
 the ECO chains, since each ECO's final database waits for its timing stage.
-Run r27 rebuilt and signed off all four designs with them.
+Run r27 rebuilt and signed off all four designs with them: SIGNOFF PASS for
+each, with every database byte for byte run r25's (run record r27).
 
 The sign-off's method
 ---------------------

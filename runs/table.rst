@@ -310,3 +310,13 @@ otherwise. Each run has a short record beside this table.
      - n/a
      - n/a
      - n/a
+   * - r27
+     - f6f57a7
+     - ``make signoff``, one process, four designs, with the corrected ECO timing stages: SIGNOFF PASS for all four, every database byte for byte run r25's; every own check passes except ECO 2's floorplan check (spare reach, pending); make fails on it
+     - +9.6 base, +9.7 ECO 1, +8.8 compact and ECO 2 (sign-off)
+     - 0
+     - +6.6 base and ECO 1, +7.7 compact, +7.0 ECO 2, at FF (sign-off)
+     - 0
+     - 0 router violations; deck DRC passes, all four
+     - 8,547.0, 8,547.6, 8,628.9, 8,628.9
+     - 58,946, 58,952, 59,480, 59,480

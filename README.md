@@ -19,17 +19,18 @@ the same function in the 225.72 x 115.02 um outline of release 1.1, is
 pictured in `doc/images/routed.png` (run r19).
 
 **Status: release 2.1, signed off by the sign-off command with one own check
-open.** Run r25 is one `make signoff` in a fresh clone of commit 8600430, in
+open.** Run r27 is one `make signoff` in a fresh clone of commit f6f57a7, in
 one process. It rebuilt and signed off the base (release 1.1's database),
 ECO 1 on it (release 1.2), the compact derivative (release 2.0) and ECO 2 on
 the derivative's routed database (release 2.1), and gave SIGNOFF PASS for
-all four. Every own check passed on each database except one: ECO 2's
-floorplan check fails on the reach of the spare kinds that the change used
-up, which stands in `signoff/pending` (`eco2_spare_reach`), so that `make
-signoff` ends with a failure. The base's and the derivative's stage
-databases are byte for byte run r23's, and ECO 2's are run r24's, whose
-figures it recorded (run records r24 and r25). Release 2.0 came from run
-r23 (commit 0f7edfc), release 1.2 from run r19 (commit 229ac02).
+all four, with every stage database byte for byte run r25's. Every own
+check passed on each database except one: ECO 2's floorplan check fails on
+the reach of the spare kinds that the change used up, which stands in
+`signoff/pending` (`eco2_spare_reach`), so that `make signoff` ends with a
+failure. Commit f6f57a7 corrected the ECO timing stages, whose figures now
+equal the sign-off's (run r26, design review finding 44); they are build
+inputs of the ECO chains, which is why run r27 was made. Release 2.0 came
+from run r23 (commit 0f7edfc), release 1.2 from run r19 (commit 229ac02).
 
 Run r18 is one `make signoff SIGNOFF_ARGS=--record`
 in a fresh clone of commit ae69e88, in one process, and the sign-off command
@@ -66,13 +67,16 @@ V6 up.
 Release 2.1 is commit c23a8bd (tag `v2.1`), which records run r25. Its build
 inputs are those of commit 8600430, on which runs r24 and r25 ran; the
 commits after it add the run records, the documents, the picture of the
-change with its script, and a corrected comment in `eco/eco2_edit.tcl`. The
+change with its script, and a corrected comment in `eco/eco2_edit.tcl`.
+Commit f6f57a7 changed the ECO timing stages only, and run r27 rebuilt every
+database of release 2.1, byte for byte, from it; the records of runs r26 and
+r27 are in commit RECORDS_COMMIT. The
 hand-off views are those of `make VARIANT=compact eco2-views`, in `build/eco2/views/`, under the name
 `kingcup_clu_compact`.
 
-| Target | Release 2.0, run r22 | Release 2.1, run r24, repeated by run r25 (commit 8600430) |
+| Target | Release 2.0, run r22 | Release 2.1, run r24, repeated by runs r25 (commit 8600430) and r27 (commit f6f57a7) |
 |---|---|---|
-| Sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, frozen table passes; 29 checks in r24, 30 with the record check in r25 |
+| Sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, frozen table passes; 29 checks in r24, 30 with the record check in r25 and r27 |
 | Setup at SS, 891 ps | +8.8 ps | +8.8 ps |
 | Hold at FF | +7.7 ps | +7.0 ps |
 | Cells added, removed, moved, resized | n/a | 0, 0, 0, 0 (goals: at most 0 each) |
@@ -281,7 +285,7 @@ the derivative.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test and generated-file check, the sign-off command's lock, design, bench, coverage and mutants checks, the memory enable monitor, the flow through placement, the floorplan and scan check, the early sign-off run on the placed database, ECO 1's cases and bench, the compact derivative through global placement with its floorplan check and early sign-off run, and ECO 2's cases and bench; run it as the only goal |
+| `make ci` | the test command: model self-test and generated-file check, the sign-off command's lock, design, bench, coverage and mutants checks, the memory enable monitor, the flow through placement, the floorplan and scan check, the early sign-off run on the placed database, ECO 1's cases and bench, the compact derivative through global placement with its floorplan check and early sign-off run, ECO 2's cases and bench, and the check of the ECO timing stages' Liberty copies; run it as the only goal |
 | `make signoff` | from a clean checkout, the base with ECO 1 and, beside them, the compact derivative with ECO 2: each flow to GDS, each ECO on its routed database, the sign-off command in full, every own check below on each final database, the hand-off views with their read-back, and the routed pictures, with a log of each chain in `build/logs/`; it fails if any step fails; run it as the only goal |
 | `make VARIANT=compact TARGET` | any flow, check or view target below for the compact derivative, in `build/kingcup_clu_compact/`; `signoff-variant` signs off one design with its own checks and views |
 | `make congestion-map` | global-route demand against usable track length in 10 um bins, from the routing guides |
@@ -293,6 +297,7 @@ the derivative.
 | `make eco1`, `make eco1-gds`, `make eco1-signoff`, `make eco1-checks`, `make eco1-views` | ECO 1 on the routed database (edit, route of the touched nets, timing, fill) into `build/eco1/`, its GDS, its sign-off, the own checks and the hand-off views on it |
 | `make VARIANT=compact eco2-src`, `eco2-cases`, `eco2-bench` | ECO 2's patched sources in `build/eco2/src` (ECO 1's patches, then ECO 2's), its model self-test and case check, and its bench on the patched RTL |
 | `make VARIANT=compact eco2`, `eco2-signoff`, `eco2-checks`, `eco2-views`, `eco2-picture` | ECO 2 on the derivative's routed database (spares wired by query, route of the changed nets, change report, timing before and after, fill) into `build/eco2/`, its sign-off, the own checks and the hand-off views on it, and the picture of its changed wiring |
+| `make VARIANT=compact eco2-timing-faults`, `eco2-timing-libs-test` | ECO 2's timing stage on two faulty inputs (detector gates wired from far spares and routed; a SPEF without one net), on which it must fail; the check of the Liberty copies that both ECO timing stages read |
 | `make clone-report` | each cloned register's loads at SS with the sign-off parasitics, beside the clone stage's own figures |
 | `make synth-sizes` | cell counts at `KEY_DIMS` 2 and 4 |
 | `make tables`, `make cases` | regenerate the ROM package and the bench cases from the model |
@@ -327,8 +332,8 @@ cluster with a free NAND2, NAND3 or AND2 (worst 34.0 um), 880 for OAI21 and
 accumulator's stage-25 registers and holds one spare of most kinds. A choice
 that kept every kind in reach took spares 50 to 96 um away and was dropped
 (run record r24, design review finding 43). Every other own check passes on
-all four databases in run r25. What is still weak or unmeasured in release
-2.1:
+all four databases in runs r25 and r27. What is still weak or unmeasured in
+release 2.1:
 
 - The change touches eleven masks, M1 to M6 and V1 to V5. Its global routes
   stay on M4, but the detailed router takes 10 nets to M5 and 6 to M6 beside
