@@ -70,7 +70,7 @@ commits after it add the run records, the documents, the picture of the
 change with its script, and a corrected comment in `eco/eco2_edit.tcl`.
 Commit f6f57a7 changed the ECO timing stages only, and run r27 rebuilt every
 database of release 2.1, byte for byte, from it; the records of runs r26 and
-r27 are in commit RECORDS_COMMIT. The
+r27 are in commit 14be90a. The
 hand-off views are those of `make VARIANT=compact eco2-views`, in `build/eco2/views/`, under the name
 `kingcup_clu_compact`.
 
