@@ -460,6 +460,13 @@ stage fails on both:
 
 The target took 15 min 51 s, most of it the route.
 
+The stage's two other new guards were seen failing by hand in the same
+clone, each in one func SS session on the routed ECO database with its own
+SPEF of that session: with a copy of the func SDC that ends in
+``unset_propagated_clock [all_clocks]`` it stopped with ``eco2 timing:
+clock clk is ideal``, and with run r25's list of touched nets, which has no
+roles, with ``eco2 timing: net _06972_ has no role``.
+
 Before the committed case, two weaker faults were tried in a scratch clone
 with the same scripts and a shorter ``ECO2_FAULT_NETS``. With only the AOI21
 moved (237 um), setup through the change at SS fell from +506.598 to
