@@ -44,8 +44,9 @@ modes = ["func"]
 output_ns = [0.0, 0.360]
 load_ff = 4
 
-# SRAM power for the drop analysis
+# Power and static drop at the slow corner, where the specification sets its targets, with the SRAM power
 [power]
+corner = "SS"
 macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeram_256x128 = 4.0
 
