@@ -579,7 +579,7 @@ normal spacing.
 After a later reset only the region registers need reloading (16 words, at
 least 64 cycles). The memories survive the reset, provided that the run
 control leaves 24 cycles between the last lane 7 word and the reset, since a
-lane 7 word writes its memory word 3 to 20 cycles after it arrives. A word in
+lane 7 word writes its memory word within 20 cycles after it arrives. A word in
 the first cycle with ``rst_n`` high is accepted, so hits that depend on the
 region registers must wait until they are reloaded. The details are in
 *Kingcup-CLU interface*, "Reset" and "Configuration".

@@ -234,8 +234,8 @@ region g and its shifts s_e, s_k, s_s and threshold T:
 The two tables have 64 entries of 8 bits:
 
 * ``EXP[d] = floor(255 * 2^(-d/8) + 0.5)``, so EXP[0] is 255 and EXP[63] is 1;
-* ``RECIP[i] = min(255, floor(65280 / (64i + 32) + 0.5))``, which is 255 times
-  the winner's share of S in 8-bit fixed point.
+* ``RECIP[i] = min(255, floor(65280 / (64i + 32) + 0.5))``, which is the
+  winner's share 255 / S in 8-bit fixed point, limited to 255.
 
 Assignment word
 ---------------
@@ -325,8 +325,10 @@ The assignment words of hits that arrived before the clear word keep the drop
 part that they found on arrival, while their cut part follows the clear from
 cycle c + 3. A closing word comes 35 cycles after the event end that cuts its stream, so a
 run control that wants a clean start sends the clear word at least 34 cycles
-after the last event end of the previous run. The next word follows at least
-4 cycles after the clear word.
+after the last event end of the previous run. A clear word removes every drop
+and cut before it, so it goes before the run's configuration words. A loss
+after the previous run's last hit is then shown by no assignment word. The
+next word follows at least 4 cycles after the clear word.
 
 Release 1.1 (the frozen design before the link-error clear) accepts a target-3
 word and ignores it.
@@ -438,16 +440,17 @@ When ``rst_n`` is low in cycle r:
 * the word on the link in cycle r, and in every cycle with ``rst_n`` low, is
   ignored;
 * ``asg_valid`` and ``clu_valid`` are low from cycle r + 1 until new results
-  arrive;
+  arrive; an assignment or cluster word due in cycle r itself is still sent;
 * every word that arrived before cycle r is forgotten: it gives no assignment
   word, no accumulation and no cluster word, and a stream in progress sends
   nothing more;
 * the event number, the hit index, the link-error flag, the lane masks, the
   touched state of every cluster and every region register return to zero.
 
-The memories keep their contents. A lane 7 word writes its memory word about
-3 to 20 cycles after it arrives, so a reset that starts less than 24 cycles
-after a lane 7 word may or may not let that word be written. The run control
+The memories keep their contents. A lane 7 word writes its memory word within
+20 cycles after it arrives, so a reset that starts less than 24 cycles after it
+may or may not let that word be written. Which of the two happens is settled
+before the first word after the reset. The run control
 must leave 24 cycles between the last lane 7 word and a reset when it relies on
 the memory contents afterwards.
 

@@ -282,8 +282,9 @@ There is one clock, ``clk``, with no generated clocks and no crossings.
 Datapath registers have no reset and are clocked through clock gates (an
 ``ICGx1`` cell in the ``clock_gate`` wrapper) enabled by the valid of their
 stage, with ``scan_en`` on the test enable. Registers with a reset are never
-gated. The clock tree is built with clock wires on M5, and the SRAM clock pins
-hang on the register tree rather than on a separate macro tree. The targets
+gated. Clock nets are routed on M4 to M7 (placement estimates them with M5's
+RC), and the SRAM clock pins hang on the register tree rather than on a
+separate macro tree. The targets
 are 40 ps of skew and 300 ps of insertion delay at the slow corner.
 
 ``rst_n`` is synchronous and active low. It resets the input and output port
@@ -318,7 +319,7 @@ the route to the port register, which does nothing but capture. The outputs
 must be valid 360 ps before the next edge at the adjacent sorter, so the
 output registers sit at the east pins and drive them through a buffer.
 
-SRAM read data arrive about 240 ps after the edge (218 ps with the 10%
+SRAM read data arrive about 218 ps after the edge (240 ps with the 10%
 derate), which leaves too little for logic in the same cycle. Every memory
 output is registered before any logic uses it.
 
@@ -388,8 +389,9 @@ each SRAM.
 Threshold voltage
 -----------------
 
-LVT is the base flavour, flip-flops and clock buffers included. Timing repair
-may use SLVT on critical paths, up to 32% of the cells.
+LVT is the base flavour of the logic and the flip-flops. The clock tree's
+buffers are SLVT and count in the SLVT share. Timing repair may use SLVT on
+critical paths, up to 32% of the cells.
 
 Compact derivative
 ------------------

@@ -5,7 +5,8 @@ load_checkpoint $::env(GPL_INPUT_ODB)
 read_checked_sdc $flow_sdc
 
 # Wire RC
-# The platform estimates clock wires at 51 ohm/um; the tree will run on M5.
+# The platform estimates clock wires at 51 ohm/um; placement estimates them
+# with M5's RC, and clock nets are routed on M4 to M7.
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
