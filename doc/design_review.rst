@@ -16,7 +16,9 @@ derivative's routed database, with simulations of the patched RTL and of
 mutant copies, from the writing of its bench cases and from its first
 routed database. Finding 44 came from comparing ECO 2's own timing stage
 with the sign-off's timing on the derivative's unchanged database, term by
-term, after release 2.1. Every finding below was worked through a
+term, after release 2.1. Finding 45 came from reading the corner that the
+requirements give for their targets against the sign-off's power corner.
+Every finding below was worked through a
 concrete case. The plan, and from it the specification, was changed for each
 accepted finding. The last column names the bench run (a ``+test=`` run of the
 top-level testbench) or the flow run that covers it.
@@ -334,3 +336,8 @@ top-level testbench) or the flow run that covers it.
      - major
      - The stage writes its extraction as SPEF, reads it back and fails on any driven net without parasitics. Both ECO stages read run-time Liberty copies (``eco/eco2_timing_libs.py``) in which only the open clock gate's arc loses its condition. The stage's figures now equal the sign-off's on the derivative and on ECO 2 in both modes at SS and FF; ECO 1's stage is 0.514 ps off in the shift mode at SS, since its session holds both corners and the constraints' port budgets take the mean clock arrival over both. The pass rule was seen failing on a copy of the ECO database with two detector gates wired from far spares, and the annotation check on a SPEF without one net.
      - run r26 (trials, the stage before and after on run r25's databases, the faulty inputs) and run r27 (``make signoff`` with the corrected stages)
+   * - 45
+     - The requirements set the static drop of 3% per rail among the targets at SS (0.63 V, 100 C), but the sign-off configurations named no power corner, so power and drop were signed off at TT (0.70 V). The only figure at SS on record was the flow's own estimate with the tool's default activity, 5.04% on VDD, over the limit.
+     - major
+     - The specification's limits now set the power corner to SS for every design. On the workload at SS the drop is within 3% on both rails of all four designs, so the grid is unchanged.
+     - run r28 (``make signoff SIGNOFF_ARGS=--record``, four designs)

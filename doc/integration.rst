@@ -89,9 +89,9 @@ where this section gives no other figure.
    * - setup at SS, hold at FF (sign-off)
      - +9.7 ps, +6.6 ps
      - +8.8 ps, +7.7 ps
-   * - power on the workload at TT, IR drop
-     - 48.3 mW, 1.22%
-     - 48.3 mW, 1.09%
+   * - power on the workload at SS, static drop on VDD and VSS (run r28)
+     - 46.9 mW, 1.40% and 1.31%
+     - 46.9 mW, 1.19% and 1.24%
 
 Every pin keeps its edge, its layer and its place in the order along the
 edge. The data pins stand at release 1.1's positions as fractions of the core
@@ -195,9 +195,9 @@ to the accumulator: a later fix there reaches up to 34 um for those kinds.
    * - clock insertion and skew at SS
      - 287.2 ps, 39.8 ps
      - 287.2 ps, 39.8 ps
-   * - power on the workload at TT, IR drop
-     - 48.3 mW, 1.09%
-     - 48.3 mW, 1.09%
+   * - power on the workload at SS, static drop on VDD and VSS (run r28)
+     - 46.9 mW, 1.19% and 1.24%
+     - 46.9 mW, 1.19% and 1.24%
 
 .. figure:: images/eco2_change.png
    :width: 60%
@@ -699,36 +699,53 @@ the west of each VDD strap and one more VSS strap at the east end.
      - north-south straps, the block's supply pins
 
 The specification allows a static drop of 3% of the supply on each rail, for
-the block alone. The sign-off measures it at TT (0.70 V) with the power of
-the functional workload, and feeds each net at the ideal supply over the full
-length of every one of its M9 strap pins. The sign-off configuration names
-no other power sources, so this is what the block assumes at its pins.
+the block alone, at SS (0.63 V, 100 C). The sign-off measures power and drop
+there, with the functional workload's activity, each SRAM's Liberty power and
+4 mW counted for each SRAM, and feeds each net at the ideal supply over the
+full length of every one of its M9 strap pins. The sign-off configuration
+names no other power sources, so this is what the block assumes at its pins.
 
-.. list-table:: Power and static drop, sign-off at TT on the workload (run r18, estimates)
+.. list-table:: Power and static drop, sign-off at SS on the workload (run r28, estimates)
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.1
+     - Release 1.2
+     - Release 2.0
+     - Release 2.1
    * - power of one instance
-     - 48.3 mW, of which 28.8 mW in the SRAMs
+     - 46.9 mW, of which 28.8 mW in the SRAMs
+     - 46.9 mW, of which 28.8 mW in the SRAMs
+     - 46.9 mW, of which 28.8 mW in the SRAMs
+     - 46.9 mW, of which 28.8 mW in the SRAMs
    * - VDD drop
-     - 8.52 mV, 1.22% (limit 3%)
+     - 8.81 mV, 1.40%
+     - 8.81 mV, 1.40%
+     - 7.53 mV, 1.19%
+     - 7.53 mV, 1.19%
    * - VSS drop
-     - 7.84 mV, 1.12% (limit 3%)
+     - 8.24 mV, 1.31%
+     - 8.25 mV, 1.31%
+     - 7.79 mV, 1.24%
+     - 7.79 mV, 1.24%
 
-All three are estimates, because the SRAM power is only what the typical SRAM
-Liberty and the 4 mW counted for each SRAM give. The 24 instances draw about
-1.16 W on this workload.
+Every figure is an estimate, because the SRAM power is only what the typical
+SRAM Liberty and the 4 mW counted for each SRAM give. On every rail the
+worst drop lies at a clock buffer in the top row of the core, beside the pin
+edge of the query memory or of the first accumulator bank. The 24 instances
+draw about 1.13 W on this workload.
 
 The chip grid's own drop, from its supplies down to these straps, adds to the
 block's. The chip's share on each rail is what its budget leaves after the
 block's drop, and a chip grid that reaches the straps at a few points only
 gives the block more drop than the sign-off measured. The 3% also holds only
 for the workload's activity. The flow's own estimate in its finish stage,
-at SS (0.63 V) with the tool's default activity and its own layer
-resistances, gives 163 mW and a drop of 5.04% on VDD and 4.91% on VSS
-(run r18). Activity above the workload's has not been analysed with the
-sign-off method.
+at SS with the tool's default activity and its own layer resistances, gives
+163 mW and a drop of 5.04% on VDD and 4.91% on VSS (run r28). Its drop per
+milliwatt, 0.195 mV, is close to the sign-off's 0.188 mV on the base, so the
+two differ mainly in the activity: by that ratio the base would reach 3% at
+about twice the workload's power. That is an extrapolation; activity above
+the workload's has not been analysed with the sign-off method.
 
 Pipeline stages and register cloning
 ------------------------------------

@@ -383,8 +383,8 @@ Power grid
 The grid uses M1 and M2 rails, M5 and M6 straps, M7 straps to land the upper
 vias, and an M8 and M9 mesh. The block's supply pins are the M9 straps, and
 each SRAM gets macro straps to its M4 supply pins. Signals route on M1 to M7.
-The static drop must stay within 3% of the supply on each rail, with 4 mW for
-each SRAM.
+The static drop must stay within 3% of the supply on each rail at SS
+(0.63 V, 100 C), on the workload's power with 4 mW for each SRAM.
 
 Threshold voltage
 -----------------

@@ -9,7 +9,7 @@ kingcup_clu,excepted_endpoints,0
 kingcup_clu,exceptions,2
 kingcup_clu,hold_slack_ns,0.006575
 kingcup_clu,period_ns,0.891
-kingcup_clu,power_mw,48.345
+kingcup_clu,power_mw,46.8742
 kingcup_clu,setup_slack_ns,0.009614
 kingcup_clu,synth_cells,49650
 kingcup_clu,timed_endpoints,31918
@@ -24,7 +24,7 @@ kingcup_clu_compact,excepted_endpoints,0
 kingcup_clu_compact,exceptions,2
 kingcup_clu_compact,hold_slack_ns,0.007725
 kingcup_clu_compact,period_ns,0.891
-kingcup_clu_compact,power_mw,48.3182
+kingcup_clu_compact,power_mw,46.8509
 kingcup_clu_compact,setup_slack_ns,0.008807
 kingcup_clu_compact,synth_cells,49574
 kingcup_clu_compact,timed_endpoints,32008
@@ -39,7 +39,7 @@ kingcup_clu_compact_eco2,excepted_endpoints,0
 kingcup_clu_compact_eco2,exceptions,2
 kingcup_clu_compact_eco2,hold_slack_ns,0.007037
 kingcup_clu_compact_eco2,period_ns,0.891
-kingcup_clu_compact_eco2,power_mw,48.3202
+kingcup_clu_compact_eco2,power_mw,46.8525
 kingcup_clu_compact_eco2,setup_slack_ns,0.008807
 kingcup_clu_compact_eco2,synth_cells,49698
 kingcup_clu_compact_eco2,timed_endpoints,32008
@@ -54,7 +54,7 @@ kingcup_clu_eco1,excepted_endpoints,0
 kingcup_clu_eco1,exceptions,2
 kingcup_clu_eco1,hold_slack_ns,0.006575
 kingcup_clu_eco1,period_ns,0.891
-kingcup_clu_eco1,power_mw,48.3461
+kingcup_clu_eco1,power_mw,46.8752
 kingcup_clu_eco1,setup_slack_ns,0.009741
 kingcup_clu_eco1,synth_cells,49574
 kingcup_clu_eco1,timed_endpoints,31918

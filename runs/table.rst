@@ -320,3 +320,13 @@ otherwise. Each run has a short record beside this table.
      - 0 router violations; deck DRC passes, all four
      - 8,547.0, 8,547.6, 8,628.9, 8,628.9
      - 58,946, 58,952, 59,480, 59,480
+   * - r28
+     - 101b942
+     - ``make signoff SIGNOFF_ARGS=--record``, one process, four designs, power and static drop at SS: SIGNOFF PASS for all four; drop 1.40% VDD and 1.31% VSS (base, ECO 1), 1.19% and 1.24% (compact, ECO 2) at 46.9 mW; only the power figures of the record moved; every own check passes except ECO 2's floorplan check (spare reach, pending); make fails on it
+     - +9.6 base, +9.7 ECO 1, +8.8 compact and ECO 2 (sign-off)
+     - 0
+     - +6.6 base and ECO 1, +7.7 compact, +7.0 ECO 2, at FF (sign-off)
+     - 0
+     - 0 router violations; deck DRC passes, all four
+     - 8,547.0, 8,547.6, 8,628.9, 8,628.9
+     - 58,946, 58,952, 59,480, 59,480

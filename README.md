@@ -19,23 +19,26 @@ the same function in the 225.72 x 115.02 um outline of release 1.1, is
 pictured in `doc/images/routed.png` (run r19).
 
 **Status: release 2.1, signed off by the sign-off command with one own check
-open.** Run r27 is one `make signoff` in a fresh clone of commit f6f57a7, in
-one process. It rebuilt and signed off the base (release 1.1's database),
-ECO 1 on it (release 1.2), the compact derivative (release 2.0) and ECO 2 on
-the derivative's routed database (release 2.1), and gave SIGNOFF PASS for
-all four, with every stage database byte for byte run r25's. Every own
-check passed on each database except one: ECO 2's floorplan check fails on
-the reach of the spare kinds that the change used up, which stands in
-`signoff/pending` (`eco2_spare_reach`), so that `make signoff` ends with a
-failure. Commit f6f57a7 corrected the ECO timing stages, whose figures now
-equal the sign-off's (run r26, design review finding 44); they are build
-inputs of the ECO chains, which is why run r27 was made. Release 2.0 came
-from run r23 (commit 0f7edfc), release 1.2 from run r19 (commit 229ac02).
+open.** Run r28 is one `make signoff SIGNOFF_ARGS=--record` in a fresh clone
+of commit 101b942, in one process, with power and static drop measured at SS
+(0.63 V, 100 C), where the requirements set their targets. It rebuilt and
+signed off the base (release 1.1's database), ECO 1 on it (release 1.2), the
+compact derivative (release 2.0) and ECO 2 on the derivative's routed
+database (release 2.1), and gave SIGNOFF PASS for all four. On the workload
+at SS each draws 46.9 mW, and the static drop is 1.40% on VDD and 1.31% on
+VSS for the base and ECO 1, and 1.19% and 1.24% for the derivative and
+ECO 2, against 3% per rail, so the power grid is unchanged. Of the recorded
+sign-off figures only the power moved; every other one equals its recorded
+value (run record r28). Every own check passed on each database except
+one: ECO 2's floorplan check fails on the reach of the spare kinds that the
+change used up, which stands in `signoff/pending` (`eco2_spare_reach`), so
+that `make signoff` ends with a failure. Release 2.0 came from run r23
+(commit 0f7edfc), release 1.2 from run r19 (commit 229ac02).
 
 Run r18 is one `make signoff SIGNOFF_ARGS=--record`
 in a fresh clone of commit ae69e88, in one process, and the sign-off command
 gives SIGNOFF PASS with an empty pending list: setup +9.6 ps at SS, hold
-+6.6 ps at FF, clocks, electrical, DRC, LVS, IR drop, equivalence, the
++6.6 ps at FF, clocks, electrical, DRC, LVS, IR drop (then at TT), equivalence, the
 register match, gate-level simulation and mutants among its checks. Every
 own check passes on the same database: clock insertion 283.9 ps and skew
 39.4 ps at SS, fanout (no register over 24 sinks), per-stage balance, Vt
@@ -70,7 +73,8 @@ commits after it add the run records, the documents, the picture of the
 change with its script, and a corrected comment in `eco/eco2_edit.tcl`.
 Commit f6f57a7 changed the ECO timing stages only, and run r27 rebuilt every
 database of release 2.1, byte for byte, from it; the records of runs r26 and
-r27 are in commit 14be90a. The
+r27 are in commit 14be90a. Run r28 (commit 101b942) signed it off again with
+power and static drop at SS. The
 hand-off views are those of `make VARIANT=compact eco2-views`, in `build/eco2/views/`, under the name
 `kingcup_clu_compact`.
 
@@ -83,7 +87,7 @@ hand-off views are those of `make VARIANT=compact eco2-views`, in `build/eco2/vi
 | Nets routed again | n/a | 36: the 34 that the change needs and 2 neighbours the router moved (goal: at most 38) |
 | Layers changed | n/a | M1 to M6 and V1 to V5; V6 to M9 unchanged |
 | Placed cells, wire length | 59,480, 294,098 um | 59,480, 294,504 um |
-| Power on the workload at TT, IR drop | 48.3 mW, 1.09% | 48.3 mW, 1.09% |
+| Power on the workload at SS, static drop on VDD and VSS (run r28) | 46.9 mW, 1.19% and 1.24% | 46.9 mW, 1.19% and 1.24% |
 | Clock insertion and skew at SS | 287.2 ps, 39.8 ps | 287.2 ps, 39.8 ps |
 | Equivalence | with release 1.2's RTL, resynthesised | with the RTL patched by ECO 1 and ECO 2, resynthesised |
 | Bench, mutants | 12 runs; 29 of 30, 19 of 20 | 12 runs (`eco2/zero_energy` and `eco2/saturation` new); 29 of 30, 19 of 20 |
@@ -158,7 +162,7 @@ runs r19 and r22, which run r23 repeated exactly.
 | Wire length | | 283,789 um | 294,098 um |
 | Clock insertion and skew at SS | 300 ps, 40 ps | 283.9 ps, 39.4 ps | 287.2 ps, 39.8 ps |
 | Hold buffers | | 1,489 | 1,609 |
-| Power on the workload at TT, static IR drop | 3% per rail | 48.3 mW, 1.22% | 48.3 mW, 1.09% |
+| Power on the workload at SS, static drop on VDD and VSS (run r28) | 3% per rail at SS | 46.9 mW, 1.40% and 1.31%, both | 46.9 mW, 1.19% and 1.24% |
 | SLVT share | at most 32% | 5.6% | 5.0% |
 | Fanout of score and normalizer registers | at most 24 | largest 24 | largest 24 |
 | Per-stage balance | within 180 ps of the slowest | 0 of 14 over | 0 of 14 over |
@@ -201,7 +205,7 @@ the SPEF and the GDS change.
 | Cells added, removed, resized, moved | n/a | 6, 0, 0, 0 (goals: at most 7, 0, any, 0) |
 | Nets routed again | n/a | 14: the 13 that the gates need and one neighbour the router moved (goal: at most 14) |
 | Placed cells, cell area | 58,946, 8,547.0 um2 | 58,952, 8,547.6 um2 |
-| Power, IR drop | 48.3 mW, 1.22% | 48.3 mW, 1.22% |
+| Power on the workload at SS, static drop on VDD and VSS (run r28) | 46.9 mW, 1.40% and 1.31% | 46.9 mW, 1.40% and 1.31% |
 | Clock insertion and skew at SS | 283.9 ps, 39.4 ps | 283.9 ps, 39.4 ps |
 | Equivalence | with the release 1.1 RTL | with the patched RTL, resynthesised |
 | Bench, mutants | 11 runs; 29 of 30, 19 of 20 | 12 runs (4 from `tests/cases/eco1/`); 29 of 30, 19 of 20 |
@@ -274,7 +278,7 @@ the derivative.
 | Clock insertion and skew at SS | 300 ps, 40 ps | 283.9 ps, 39.4 ps (own report, sign-off parasitics); r14: 314.9 and 36.2 | 287.2 ps, 39.8 ps (own report, sign-off parasitics) | 287.2 ps, 39.8 ps (own report, sign-off parasitics) |
 | Clock slew, port skew | Liberty limits; within 44.55 ps of the mean | sign-off clocks check passes; worst port register 17.7 ps from the mean at SS (own report) | sign-off clocks check passes; worst port register 16.9 ps from the mean at SS (own report) | sign-off clocks check passes; worst port register 16.9 ps from the mean at SS |
 | Slew, capacitance | Liberty limits | sign-off electrical check passes | sign-off electrical check passes | sign-off electrical check passes |
-| Static IR drop | 3% per rail | 1.22% VDD, 1.12% VSS at 48.3 mW (sign-off ir check) | 1.06% VDD, 1.09% VSS at 48.3 mW (sign-off ir check) | 1.09% at 48.3 mW (sign-off ir check) |
+| Static drop on the workload at SS | 3% per rail at SS | 1.40% VDD, 1.31% VSS at 46.9 mW (sign-off ir check, run r28) | 1.19% VDD, 1.24% VSS at 46.9 mW (sign-off ir check, run r28) | 1.19% VDD, 1.24% VSS at 46.9 mW (sign-off ir check, run r28) |
 | DRC, LVS | clean | 0 router violations; deck DRC and LVS pass | 0 router violations; deck DRC and LVS pass | 0 router violations; deck DRC and LVS pass |
 | RTL against the final netlist | proved | register match and equivalence pass | register match and equivalence pass, spares in place | register match and equivalence pass against the patched RTL |
 | Scan shift, scan enable timing, four-state run | every chain flushes, scan_en met at SS and FF, no unknown control output | all 8 chains flush 958 bits with none wrong; scan_en met on 7,701 endpoints; four-state passes | all 8 chains flush 964 bits with none wrong; scan_en met on 7,748 endpoints; four-state passes | all 8 chains flush with none wrong; scan_en met on 7,748 endpoints; four-state passes |
@@ -332,8 +336,18 @@ cluster with a free NAND2, NAND3 or AND2 (worst 34.0 um), 880 for OAI21 and
 accumulator's stage-25 registers and holds one spare of most kinds. A choice
 that kept every kind in reach took spares 50 to 96 um away and was dropped
 (run record r24, design review finding 43). Every other own check passes on
-all four databases in runs r25 and r27. What is still weak or unmeasured in
-release 2.1:
+all four databases in runs r25, r27 and r28.
+
+What is still weak or unmeasured in every design:
+
+- The static drop is measured on the workload's activity only, with the
+  SRAMs' typical Liberty power and 4 mW counted for each. The flow's own
+  estimate at SS with the tool's default activity (163 mW, 3.5 times the
+  workload's) reads 5.04% on VDD (run record r28), and no run has measured
+  a heavier workload with the sign-off method. The chip grid's drop above
+  the M9 pins comes on top.
+
+What is still weak or unmeasured in release 2.1:
 
 - The change touches eleven masks, M1 to M6 and V1 to V5. Its global routes
   stay on M4, but the detailed router takes 10 nets to M5 and 6 to M6 beside
