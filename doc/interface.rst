@@ -440,10 +440,11 @@ When ``rst_n`` is low in cycle r:
 * the word on the link in cycle r, and in every cycle with ``rst_n`` low, is
   ignored;
 * ``asg_valid`` and ``clu_valid`` are low from cycle r + 1 until new results
-  arrive; an assignment or cluster word due in cycle r itself is still sent;
-* every word that arrived before cycle r is forgotten: it gives no assignment
-  word, no accumulation and no cluster word, and a stream in progress sends
-  nothing more;
+  arrive;
+* an assignment or cluster word due in cycle r itself is still sent;
+* apart from that, every word that arrived before cycle r is forgotten: it
+  gives no assignment word, no accumulation and no cluster word, and a stream
+  in progress sends nothing more;
 * the event number, the hit index, the link-error flag, the lane masks, the
   touched state of every cluster and every region register return to zero.
 
